@@ -31,3 +31,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "macro_area_um2"
 min = 3346.0
+
+# partition outline at RTL freeze: 54% starting utilization with its three macros
+[[goal]]
+figure = "die_area_um2"
+max = 14100.0

@@ -99,3 +99,8 @@ max = 2.0
 [[goal]]
 figure = "bench_commit_loop_cycles"
 max = 10.0
+
+# top outline at RTL freeze: four partitions in a row with channels of at most 12 um, about 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 196000.0
