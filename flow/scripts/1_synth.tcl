@@ -69,6 +69,17 @@ foreach module [split $::env(BLACKBOXES)] {
 yosys proc
 setattr -set asu_synchronizer 1 {a:src=*/asu_sync.sv:*} {a:src=*/asu_reset_sync.sv:*} %u {t:$*dff*} %i
 
+# Keep every RTL register of the top as a flop of its own name for the RTL comparison. Memories are mapped
+# word by word before synth can widen them, and keep stops opt_merge from folding equal flops into one (the
+# core and slice reset flops, and hrdata bits that share the ID value). The partition takes none of these
+# steps, because its netlist is signed off.
+set register_steps [dict create \
+    asu_slice {} \
+    asu_top {memory_collect memory_map {setattr -set keep 1 t:$*dff*}}]
+foreach step [dict get $register_steps $level] {
+    yosys {*}$step
+}
+
 # Generic synthesis with parallel-prefix adders, because the list has no adder cells. State machines keep
 # their encoding and registers stay out of memory read ports, so that every flop keeps its register name.
 synth -top $level -flatten -nofsm -nordff -extra-map +/choices/han-carlson.v -run :fine
