@@ -64,7 +64,8 @@ foreach flavour {R L SL} {
     }
     lappend libraries {*}$found
 }
-foreach macro {fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64} {
+set macros {fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64}
+foreach macro $macros {
     lappend libraries $platform_dir/lib/NLDM/$macro.lib
 }
 foreach library $libraries {
@@ -114,10 +115,44 @@ puts "flat_timing: parasitics read"
 set ::env(SIGNOFF_MODE) func
 set ::constraint_mode func
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc_file} message]} {
+
+# Count the port budgets from the top's own registers, as sign-off does. Sign-off reads each partition as a hard
+# macro, and at_mean_arrival leaves every macro out of the mean clock arrival. Here the partitions' registers are
+# leaf cells clocked earlier than the top's, and they would move the clk reference pin 18.7 ps early at FF. Only
+# the sta::all_registers call of at_mean_arrival is narrowed. The SDC's own all_registers still returns them all.
+proc top_register {pin} {
+    global partitions macros
+    set instance [$pin instance]
+    set name [get_full_name $instance]
+    foreach partition $partitions {
+        if {[string match $partition/* $name]} {
+            return 0
+        }
+    }
+    return [expr {[get_property $instance ref_name] ni $macros}]
+}
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    return [lmap pin [all_registers_flat {*}$args] {
+        if {![top_register $pin]} continue
+        set pin
+    }]
+}
+set read_failed [catch {read_sdc $sdc_file} message]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+if {$read_failed} {
     fail "$sdc_file did not read: $message"
 }
+set references [lsort [array names ::clock_arrival::chosen]]
+foreach reference $references {
+    puts "flat_timing: port budgets of [string map {, " count from "} $reference]"
+}
+
+# Time recovery, removal and clock gating as sign-off does
 set_propagated_clock [all_clocks]
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 read_parasitics
 puts "flat_timing: constraints read from $sdc_file"
 
@@ -227,6 +262,9 @@ puts $channel "liberty_files [llength $libraries]"
 puts $channel "unannotated_drivers [llength $unannotated]"
 puts $channel "unloaded_unannotated_drivers $floating"
 puts $channel "partially_annotated_drivers $partial"
+foreach reference $references {
+    puts $channel "port_reference_pin [string map {, " "} $reference]"
+}
 foreach check {setup hold} {
     puts $channel [format "%s_wns_ps %.1f" $check [dict get $slack $check wns]]
     puts $channel [format "%s_tns_ps %.1f" $check [dict get $slack $check tns]]
