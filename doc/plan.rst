@@ -510,10 +510,12 @@ Power
 
 The partition grid is M1/M2 rails with M5 and M6 straps, and the partition's
 power pins are on M6. The top uses the same rails and straps for its own
-rows and adds M7, M8 and M9 straps, and a macro grid joins the top's M7 to
-each partition's M6. The top is fed from an assumed bump array at a 50 um
-pitch for each rail, about 17 x 4 bumps per rail over the die, each bump
-modelled as points on the M9 straps under its pad.
+rows and adds M7, M8 and M9 straps. Macro grids join the top's M7 to each
+partition's M6 and add straps over the SRAMs. M8 and M9 carry only
+power. The top is fed from an assumed bump array at a 50 um pitch for each
+rail, 72 VDD and 68 VSS bumps over the die, each bump modelled as points on
+the M9 straps under its pad. The top power grid section below gives the
+grid and its arithmetic.
 
 The static IR limit of 3% is split into 0.5% inside a partition and 2.5% in
 the top, because the drops of the two levels add, and a partition fed over
@@ -522,6 +524,122 @@ its own M6 straps drops far less than the top does between bumps.
 SRAM power for IR is an estimate, because the views carry no usable power
 data: 4 mW per 64x256, 2 mW per 128x64 and 1 mW per 64x64. That gives 9 mW
 per partition, 20 mW in the top and 56 mW for the unit.
+
+
+Top power grid
+--------------
+
+Sign-off judges static drop with the kit's resistances, which are 0.401
+ohm/sq on M7, M8 and M9 alike, 0.38 on M6 and 0.463 on M5, with 8.2 ohm for
+each V6 or V7 cut and 6.3 ohm for each V8 cut. The values that the grid
+script gives M8 and M9 serve only the flow's own analysis.
+
+The drop solver sees a partition or an SRAM as its abstract and draws the
+macro's current at the centre of each of its supply pin shapes. A partition
+therefore takes its 45.8 mA per rail at 12 points on its vertical centre
+line, 3.8 mA each, and an op-table macro takes its 10 mA at 45 points on its
+own centre line. The grid must bring each rail to those points, not only to
+the macro's edge. The partition's own grid spreads the same current over
+its area in silicon, so the top also keeps its 10.8 um M7 straps over the
+partitions.
+
+The currents of run r13c at 0.7 V are:
+
+=====================  ==========  ============  ==========  ===============
+Load                   Power (mW)  Current (mA)  Area (um2)  Density (A/mm2)
+=====================  ==========  ============  ==========  ===============
+Partition, each        32.1        45.8          14,057      3.3
+fakeram7_64x256, each  6.7         9.6           1,556       6.1
+fakeregfile_128x64     7.0         10.0          281         35.6
+Top cells              39.1        55.9          131,349     0.43
+Die                    208.2       297           194,363     1.5
+=====================  ==========  ============  ==========  ===============
+
+In r13c the top's M7 straps cross each partition pin 5.1 um and 5.7 um from
+its centre, so about 2 mA on each side runs through 5 um of the 0.288 um M6
+pin (1.32 ohm/um, 6.8 and 7.5 ohm). That segment alone gives 14 to 17 mV of
+the 23.6 mV that sign-off reads at u_slice2. The op tables read 22 mV, because
+their current also enters at the pin centres and their 0.12 um M5 straps
+(3.86 ohm/um) reached M6 only every 10.8 um. The path from a bump to one VDD pin centre of u_slice2, at
+3.8 mA a pin, is:
+
+=================================  ========================  ========================
+Segment                            r13c                      This grid
+=================================  ========================  ========================
+M6 pin to its centre               5.1 um, 6.8 ohm           0.31 um, 0.41 ohm
+V6, 0.544 x 0.288 um at 0.078 um   28 cuts, 0.29 ohm         28 cuts, 0.29 ohm
+M7 to the M8 strap (0.74 ohm/um)   up to 5 um, 3.7 ohm       0.3 um, 0.2 ohm
+V7 under the M8 strap              147 cuts, 0.056 ohm       154 cuts, 0.053 ohm
+M8 to the M9 strap                 up to 5 um, 1.25 ohm      0.5 um, 0.12 ohm
+V8 at 0.114 um                     196 cuts, 0.032 ohm       270 cuts, 0.023 ohm
+M8 and M9 per rail to the bumps    2.5 ohm/sq each way       1.27 ohm/sq each way
+=================================  ========================  ========================
+
+The grid has these straps. Pitches are those of one VDD and VSS pair.
+
+=====  =====  ==========  ============  ==========  ============================
+Layer  Dir.   Width (um)  Spacing (um)  Pitch (um)  Where
+=====  =====  ==========  ============  ==========  ============================
+M5     V      0.12        0.072         10.8        Core, 2.7 over fakeram7
+                                                    and 1.35 over the op tables
+M6     H      0.288       0.096         10.8        Core, 3.072 over the op
+                                                    tables
+M7     V      0.544       0.096         10.8        Core and partitions, plus a
+                                                    pair 0.072 apart on each
+                                                    partition's and op table's
+                                                    centre line
+M8     H      1.7         1.0           5.4         Die, one pair on each pair
+                                                    of partition pins
+M9     V      2.0         1.0           6.264       Die, one pair on each
+                                                    partition's centre line
+=====  =====  ==========  ============  ==========  ============================
+
+The M8 pitch is the partition pin pitch, and 1.7 um is the widest strap that
+fits twice into 5.4 um with the 1.0 um spacing that the LEF gives straps
+over 1 um wide and the deck gives long edges. The M9 width is the deck's
+maximum, and 6.264 um is a 36th of the 225.504 um partition pitch, so every
+partition's centre line gets a pair. Each rail then has 0.401 x 5.4 / 1.7 =
+1.27 ohm/sq on M8 and 0.401 x 6.264 / 2.0 = 1.26 ohm/sq on M9, against
+0.401 x 10 / 1.6 = 2.5 ohm/sq on both in r13c. The grid script reads the
+partition pins, the partition pitch and the core from the database, so the
+straps follow the floorplan.
+
+The M7 pair on a partition's centre line lands V6 arrays 0.31 um from each
+pin centre, and the M8 straps run right beside each pin pair, so the V6, V7
+and V8 arrays that serve a pin lie within about 0.5 um of each other. The op-table macros get M5 at 1.35 um, M6
+at 3.072 um and an M7 pair on their centre line, and their grids have no
+side halo because the two macros abut. The V6 and V8 arrays keep the cut
+pitches of 0.078 um and 0.114 um that the deck needs.
+
+The bump array is unchanged: VDD bumps at (25 + 50i, 25 + 50j) um and VSS
+bumps at (50i, 50j) um, each with a 16 um pad. A bump is written as four
+points on each M9 strap of its net whose centre lies under the pad, which
+is two or three straps here, so sign-off gets 704 VDD and 736 VSS feed
+points (576 and 544 in r13c).
+
+The grid was judged before the rebuild with analyze_power_grid on a copy of
+the r13c final database whose supply wiring was replaced by this grid, with
+the kit's resistances, the instance power of r13c and the regenerated feed
+points. On the r13c grid the same estimate reads 3.37% on VDD and 3.59% on
+VSS, as sign-off does. On this grid it reads 1.41% (9.9 mV) on VDD and 1.42%
+(9.9 mV) on VSS. The worst points move to the top's rows under the north
+pins, which read 11.3 mV in r13c and are fed by the M5 and M6 straps alone.
+The partitions read 2.3 mV (VDD) and 2.4 mV (VSS), the op tables 2.4 mV and
+the request buffers 3.8 mV. A sign-off run on the rebuilt top replaces these
+figures.
+
+The grid takes this share of the signal tracks, counting a track as taken
+where a wire of minimum width on it would break the spacing to a strap. M8
+and M9 carry no signals, because the top routes up to M7.
+
+=====  ============  ============  ============  ============  ============  ============
+Layer  Die, r13c     Die, new      Partitions,   Partitions,   Op tables,    Op tables,
+                                   r13c          new           r13c          new
+=====  ============  ============  ============  ============  ============  ============
+M5     4.2%          4.3%          0.1%          0.1%          18.7%         40.7%
+M6     6.0%          6.1%          0.0%          0.0%          8.3%          25.0%
+M7     13.1%         13.2%         13.4%         13.6%         8.6%          16.6%
+=====  ============  ============  ============  ============  ============  ============
 
 
 Cell list and threshold voltages
