@@ -332,3 +332,6 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Hand-off views of both levels
+include flow/make/handoff.mk

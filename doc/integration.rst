@@ -2,13 +2,12 @@
 Gangway-ASU integration
 =========================
 
-You receive ``asu_top`` as a hardened block that contains four hardened
-``asu_slice`` partitions. It connects to the crossbar on its north edge, to
-the four L2 slices of its memory partition on its south edge, to the AHB-Lite
-fabric on its west edge and to test on its east edge. The port list and its
-behaviour are given in the interface specification, and the floorplan and
-budgets in the design plan. This page lists what you must provide around the
-block.
+You receive ``asu_top`` as a hardened block of 894.24 x 217.35 um that
+contains the four hardened ``asu_slice`` partitions in place. It connects to
+the crossbar on its north edge, to the four L2 slices of its memory
+partition on its south edge, to the AHB-Lite fabric on its west edge and to
+test on its east edge. The behaviour at the ports is given in the interface
+specification, and the floorplan and budgets in the design plan.
 
 
 Instantiation
@@ -23,12 +22,82 @@ everything::
 For simulation of the RTL, read ``rtl/asu_pkg.sv`` first and then the other
 files in ``rtl/``. The macro wrappers need the behavioural models in
 ``tb/models/``, and ``asu_clock_gate`` needs the kit's model of
-``ICGx1_ASAP7_75t_R``. For the hardened block, use the views listed under
-Hand-off views.
+``ICGx1_ASAP7_75t_R``. For the hardened block, use the hand-off package
+described below.
 
 
-Clocks and resets
-=================
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Port
+     - Period
+     - What you must provide
+   * - ``clk``
+     - 1.111 ns, 10 ns in shift
+     - 900 MHz in functional mode. It must run during ``rst_n``, because
+       every flop other than a synchronizer resets synchronously.
+   * - ``hclk``
+     - 3.333 ns, 10 ns in shift
+     - 300 MHz, asynchronous to ``clk``. It must run for the core-in-reset
+       flag to clear after ``rst_n``.
+
+Both clocks are timed with 30 ps of setup and 8 ps of hold uncertainty,
+5% on-chip variation on cells and nets, and 10% on the SRAMs. Every crossing
+between them passes a synchronizer or the held-data handshake and is
+bounded to one clk period, so you need no timing relation between the two
+clocks.
+
+The block has its own clock trees. The table gives the insertion delay from
+each clock pin to the registers behind it, as the late arrival with
+extracted parasitics (5% derate included), averaged over the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 14 34
+
+   * - From, to
+     - SS (ps)
+     - FF (ps)
+     - Source
+   * - Partition ``clk`` pin to its 6,599 registers
+     - 315.4
+     - 195.1
+     - Partition views, run r13
+   * - Top ``clk`` pin to the top's 5,157 registers
+     - 624.3 (600.8 to 655.0)
+     - 403.4 (388.9 to 426.5)
+     - Final top database, run r13c
+   * - Top ``hclk`` pin to its 40 registers
+     - 184.4
+     - 123.9
+     - Final top database, run r13c
+   * - Top ``clk`` pin to the ``clk`` pin of ``u_slice0`` to ``u_slice3``
+     - 305.4, 337.7, 349.3, 310.7
+     - 188.7, 203.5, 208.3, 194.0
+     - Final top database, run r13c
+
+A partition's registers are therefore clocked 620.8 to 664.7 ps after the
+top's ``clk`` pin at SS and 383.8 to 403.4 ps after it at FF, against the
+top's own 624.3 ps and 403.4 ps.
+
+Taken midway between early and late arrival, the mean over the top's
+registers is 585.3 ps at SS and 378.5 ps at FF for ``clk``, and 172.5 ps and
+116.1 ps for ``hclk`` (run r13c). The port budgets count from the register
+nearest that mean, which the hand-off SDC names by ``-reference_pin``.
+Balance your trees so that the block's clock pins are clocked that much
+ahead of your registers at the crossbar, the L2 slices and the fabric.
+
+
+Resets
+======
+
+The two resets can be asserted alone or together, in any order and at any
+time, and released in any order. The interface specification, section
+Resets, gives what each reset does.
 
 .. list-table::
    :header-rows: 1
@@ -36,23 +105,80 @@ Clocks and resets
 
    * - Port
      - What you must provide
-   * - ``clk``
-     - 900 MHz (1.111 ns) in functional mode, 100 MHz in shift. It must run
-       during ``rst_n``, because every flop resets synchronously.
-   * - ``hclk``
-     - 300 MHz (3.333 ns), asynchronous to ``clk``, 100 MHz in shift. It
-       must run for the core-in-reset flag to clear after ``rst_n``.
    * - ``rst_n``
-     - Low for at least 16 clk cycles, asserted and released at any time.
-       The crossbar's link ends and the four L2 ends must reset from the
-       same ``rst_n`` and leave reset within 8 clk cycles of its release.
+     - Low for at least 16 clk cycles with ``clk`` running, asserted and
+       released at any time. The crossbar's link ends and the four L2 ends
+       must reset from the same ``rst_n`` and leave reset within 8 clk
+       cycles of its release.
    * - ``hresetn``
      - The fabric's AHB-Lite reset, asserted and released at hclk edges,
        low for at least one hclk cycle.
 
-A reset of ``rst_n`` loses every op in flight and returns the configuration
-to its reset values. ``hresetn`` alone leaves traffic and configuration
-untouched.
+After ``rst_n`` is released, the top logic leaves reset at the fourth clk
+edge and the partitions at the fifth, and the first ``xbar_req_credit``
+pulse comes at the 21st edge. The crossbar must grant no return credit
+before it has seen that pulse. Clk-domain registers answer ERROR until the
+core-in-reset flag clears, within 8 hclk cycles of the release. A reset of
+``rst_n`` loses every op in flight and returns the configuration to its
+reset values, and ``hresetn`` alone leaves traffic and configuration
+untouched. Hold both resets high during scan shift.
+
+
+Ports and budgets
+=================
+
+Every budget is the external delay that your logic and wires may take
+outside the block, counted from the clock edge at the block's reference
+register (see Clocks). The minimum external delay is 0 on every port. Every
+input is timed with a BUFx4_ASAP7_75t_R driving it and every output with a
+5 fF load. In shift mode every port takes 5 ns (half the 10 ns period).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 10 20
+
+   * - Interface
+     - Ports
+     - Clock
+     - External delay, in and out
+   * - Crossbar
+     - In: ``xbar_req_valid``, ``_data``, ``_mask``, ``_addr``,
+       ``_opcode``, ``_tag``, ``xbar_rsp_credit``. Out:
+       ``xbar_req_credit``, ``xbar_rsp_valid``, ``_data``, ``_status``,
+       ``_tag``.
+     - clk
+     - 720 ps
+   * - L2 slice K (0 to 3)
+     - In: ``l2sK_rd_req_ready``, ``l2sK_rd_data_valid``,
+       ``l2sK_rd_data_data``, ``l2sK_wr_ready``. Out:
+       ``l2sK_rd_req_valid``, ``_addr``, ``l2sK_rd_data_ready``,
+       ``l2sK_wr_valid``, ``_addr``, ``_data``, ``_strb``.
+     - clk
+     - 390 ps
+   * - AHB-Lite
+     - In: ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``,
+       ``hsize``, ``hburst``, ``hprot``, ``hmastlock``, ``hready``,
+       ``hwdata``. Out: ``hreadyout``, ``hresp``, ``hrdata``.
+     - hclk
+     - 1666.5 ps (50%)
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[22:0]``, ``scan_out[22:0]``
+     - clk
+     - 555.5 ps (50%)
+   * - Test, bridge chain
+     - ``scan_in[23]``, ``scan_out[23]``
+     - hclk
+     - 1666.5 ps (50%)
+   * - Reset
+     - ``rst_n``
+     - none
+     - Asynchronous. Paths from the pin are bounded to 1111 ps inside the
+       block and have no hold check.
+
+``scan_en`` and ``test_mode`` are constant in each mode and are not timed at
+speed. The implementation gives ``scan_en`` nine clk periods (10 ns) from
+its pin to every register, so change it at least one shift period before
+the clock edge that must see it.
 
 
 Crossbar contract
@@ -105,49 +231,97 @@ AHB-Lite
 The unit is an AHB-Lite slave with a 12-bit address. Connect ``hready`` to
 the fabric's ready and ``hreadyout`` to the slave multiplexer. Accesses to
 clk-domain registers insert wait states, and ID answers without any.
-``hprot``, ``hburst`` and ``hmastlock`` are ignored. Inputs and outputs each
-take 50% of the hclk period outside the block.
+``hprot``, ``hburst`` and ``hmastlock`` are ignored.
 
 
-Hand-off views
-==============
+Power hookup
+============
 
-``make views`` builds every view of both levels from a clean checkout. The
-Liberty timing models are written in one session per corner, from an SDC
-without the driving cell on the clock ports.
+The block has one supply pair, VDD and VSS, shared by the top logic, the
+four partitions and the 18 SRAMs. It has no second domain and no power
+switch. Its LEF gives VDD and VSS as pins that carry the block's grid up to
+its M9 straps, and you connect to those straps from above M9 only. Inside
+the block every partition and SRAM is already joined to the grid.
+
+The block is built for a bump array on each rail at a 50 um pitch, counted
+from the lower left corner of the block: VDD bumps at (25 + 50i, 25 + 50j)
+um and VSS bumps at (50i, 50j) um, wherever a bump's 16 um pad lies wholly
+on the block. Each pad lands on the M9 straps of its own net. The static IR
+analysis of sign-off feeds the block at exactly these points
+(``signoff/asu_top.power.toml``, checked against the grid by the
+power-sources check), and its limit counts from the bump, so the drop in
+your package and redistribution layers lies outside it. If your bumps sit
+elsewhere, the IR analysis must be run again with your feed points.
+
+The grid's layers, strap widths and pitches, and the split of the static IR
+limit between the top and the partitions, are given in the design plan,
+section Power.
+
+
+Hand-off package
+================
+
+``make handoff`` writes the package of both levels from their final
+databases and the partition's final views into ``build/handoff/asu_slice/`` and ``build/handoff/asu_top/``,
+each with a ``manifest.txt`` that lists every file with its size and
+SHA-256. It stops with an error if any file is missing or empty, and reruns
+a step only when the content of its inputs changes. The top is handed over
+with its four partitions in place as instances of ``asu_slice``, so you need
+both levels' packages.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 24 36 40
 
-   * - View
-     - asu_slice
-     - asu_top
-   * - GDS
-     - Layout of one partition
-     - Whole block, partitions included
-   * - LEF
-     - Abstract, signal pins on M5, power on M6; M1 to M6 obstructed,
-       each signal pin cut out of the M5 obstruction with 72 nm all round
-     - Abstract, power on M9
-   * - Liberty
-     - Timing models at SS, FF and TT
-     - Timing models at SS, FF and TT
-   * - Netlist
-     - Final gate netlist with scan
-     - Top netlist with the partitions as instances
-   * - SPEF
-     - Parasitics at SS and FF
-     - Top parasitics at SS and FF
-   * - SDC
-     - ``func`` and ``shift`` modes
-     - ``func`` and ``shift`` modes
+   * - File
+     - What it is for
+     - How it is written
+   * - ``LEVEL.gds``
+     - Chip assembly, DRC and LVS
+     - The finishing stage streams the routed DEF with the kit's cell
+       layouts. The top's GDS already holds the partition's. The SRAM
+       cells are empty, because the kit ships no layout for them.
+   * - ``LEVEL.lef``
+     - Placement and routing of the block in the chip
+     - Abstract of the final database. Every layer in use is obstructed
+       over the whole block, and each signal pin is cut out of its layer's
+       obstruction with 72 nm all round. Signal pins are on M5 on the north
+       and south edges and on M4 on the west and east edges. VDD and VSS
+       carry the grid, up to M6 in the partition and M9 at the top.
+   * - ``LEVEL_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - Chip timing at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V,
+       25 C)
+     - ``write_timing_model`` on the final database with its extracted
+       parasitics and propagated clocks, in a session of its own per corner
+       with only that corner's cells loaded. The functional SDC is read
+       without its input driving cells, which the model would otherwise
+       count into every arc.
+   * - ``LEVEL.v``
+     - Timing, simulation and equivalence checks
+     - Final gate netlist with scan, without fill, tap and decap cells.
+       The top's holds the partitions as instances.
+   * - ``LEVEL.spef``
+     - Parasitics for timing at SS and FF
+     - Extraction of the final database with the kit's rules. ASAP7 has one
+       rule set, so the same SPEF serves the slow corner (max RC) and the
+       fast corner (min RC).
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, for timing the block alone
+     - The level's SDC read in each mode against the extracted clock tree,
+       written back as plain SDC in ps and fF. Port budgets carry the
+       reference register, and the input driving cells and output loads
+       are kept.
+   * - ``approved_cells.txt``
+     - The yield-approved cell list
+     - Derived from the installed Liberty by the cell-list script
+   * - ``LEVEL_cell_report.txt``
+     - Banned instances (0 required) and SLVT share (25% at most)
+     - Cell report on the handed-off netlist. The manifest is not written
+       if either target is missed.
 
-The SS corner is 0.63 V and 100 C, the FF corner 0.77 V. The macro views
-in the kit are typical-only, so every figure that depends on them is an
-estimate. For flat timing across the hierarchy, read each level's final
-netlist, link the top, and read each level's SPEF with the partition's under
-its instance path.
+For flat timing across the hierarchy, read the top's netlist and each
+partition's, link the top, and read the top's SPEF and the partition's SPEF
+once for each instance path (``u_slice0`` to ``u_slice3``).
 
 
 Scan
@@ -157,35 +331,39 @@ Connect the 24 chains to your test controller as follows. ``scan_en``
 selects shift and ``test_mode`` opens every clock gate. Hold ``rst_n`` and
 ``hresetn`` high during shift, and run ``clk`` and ``hclk`` at 10 ns.
 
-==================  ==============================  ========
-Chains              Contents                        Clock
-==================  ==============================  ========
-4k to 4k+3          partition ``u_slice``\ k        clk
-16 to 22            top logic                       clk
-23                  AHB-Lite bridge                 hclk
-==================  ==============================  ========
+==================  ==============================  ========  ========================
+Chains              Contents                        Clock     Flops per chain
+==================  ==============================  ========  ========================
+4k to 4k+3          partition ``u_slice``\ k        clk       1,649 in 4k, else 1,650
+16 to 22            top logic                       clk       736, 737 in chain 22
+23                  AHB-Lite bridge                 hclk      36
+==================  ==============================  ========  ========================
 
-The scan flops (SDFH) drive their chain from an inverting output, so a chain
-can invert its data. The chain lengths and polarities are recorded by the
-flow when scan is inserted (not yet run).
+Each chain link is taken from a scan flop's inverting output, so a chain
+inverts its data when it holds an odd number of flops (chains 4k and 22).
+The lengths are those of runs r13 (partition) and r13c (top).
 
 
-Power
-=====
+Estimates
+=========
 
-The block has one supply, VDD and VSS, with its top straps on M9. It assumes
-a bump array at a 50 um pitch for each rail over the whole block, about 17 x
-4 bumps per rail. The static IR drop is held to 2.5% in the top and 0.5% in
-each partition, so your grid above M9 must keep its own drop out of that 3%.
-The SRAM power in the IR analysis is an estimate of 56 mW for the 18 macros.
+The SRAM views in the kit are typical-only. They are used at every corner
+with a 10% derate, and these figures rest on them and are estimates:
+
+* the slack of every path that starts or ends at an SRAM pin, at SS and FF,
+* the SRAM hold margin and the clock lead of every SRAM clock pin over the
+  registers that drive it,
+* the operand bus from the request-buffer macros to the partitions,
+* static IR drop and power, which use an estimate of the SRAM power given
+  in the design plan, section Power.
 
 
 Known limits
 ============
 
-* The unit is not signed off yet. The README gives the targets against the
-  figures measured so far.
-* SRAM timing, hold and power rest on typical-only views and are estimates.
+* The partition is signed off, and the top is not: its sign-off run
+  (r13c) misses setup, hold, static IR drop and slew. The README gives the
+  targets against the figures measured so far.
 * One hot line completes one op every λ + 16 cycles, where λ is the L2 read
   latency, and different lines with the same 6-bit lock index serialize in a
   slice.

@@ -185,6 +185,43 @@ sets of ports.
 
 No other port exists. ``hburst``, ``hprot`` and ``hmastlock`` are ignored.
 
+Unused and constant ports
+-------------------------
+
+The bridge handles every access as a single, non-locked, unprotected word
+access, so some AHB-Lite inputs are never read and some read-data bits
+never change. You can drive the unread inputs to any value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 9 54
+
+   * - Port
+     - Dir
+     - Value
+     - Reason
+   * - ``hburst``, ``hprot``, ``hmastlock``
+     - in
+     - unread
+     - AHB-Lite lets a slave that supports only single, non-locked,
+       unprotected accesses ignore them. Every beat of a burst is handled
+       as a single transfer.
+   * - ``htrans[0]``
+     - in
+     - unread
+     - A transfer is taken on ``htrans[1]``, because IDLE and BUSY both get
+       a zero-wait OKAY.
+   * - ``hwdata[31:1]``
+     - in
+     - unread
+     - CONTROL bit 0 is the only writable bit, and a write clears a counter
+       whatever its data.
+   * - ``hrdata[21]``, ``[23]``, ``[25]`` to ``[29]``, ``[31]``
+     - out
+     - 0
+     - No register has a field above bit 19, and the ID value 0x41535501
+       is 0 in these bits.
+
 
 Operations
 ==========
@@ -441,6 +478,12 @@ resource, meet. Where the order is free, a testbench must accept any order.
      - Read and write alternate in arrival order of the ops. A read is
        requested only after the write of the previous op that held the same
        lock index in that slice was accepted.
+   * - Accesses of lines with different lock indexes at one L2 port
+     - Order is free. Read requests leave in the order in which the slice
+       acquires their locks, and writes in the order of its commits.
+   * - An op's return and its L2 writes
+     - The return leaves only after every L2 write of the op was accepted.
+       The order of the op's writes in different slices is free.
    * - Ops that are all ready to commit
      - Commit order is free. Returns leave in commit order.
    * - ILLEGAL_OPCODE and NO_LANES ops
@@ -462,6 +505,17 @@ resource, meet. Where the order is free, a testbench must accept any order.
        Credits already pulsed stay valid.
    * - Counter clear and a counted event in the same clk cycle
      - The clear wins and the event is not counted.
+   * - Clk-domain register read and the clk cycles it spans
+     - The read returns the value that the register held in one clk cycle
+       between the address phase and the OKAY response. Which cycle is
+       free, and every STATUS field comes from that one cycle.
+   * - Counter clear and events in the clk cycles it spans
+     - The clear takes effect in one clk cycle between the address phase
+       and the OKAY response. Events before that cycle are lost, and later
+       ones are counted.
+   * - Two clk-domain register accesses
+     - They take effect in transfer order, one handshake at a time (see
+       Registers).
    * - Return credit with 15 credits held and a return within two cycles
      - The credit is kept (see Return link).
    * - Request credit and request in the same cycle
@@ -608,16 +662,18 @@ time, and released in any order.
    * - ``rst_n``
      - 16 clk cycles, with clk running
      - Every clk-domain flop resets, and so do the crossbar's link ends and
-       the L2 ends. Every outstanding op is lost. CONTROL returns to 1, and
-       the counters and STATUS to 0.
-     - The core-in-reset flag is set. ID reads work. Every other access
-       gets ERROR until the flag clears.
+       the L2 ends. Every outstanding op is lost without a return, and the
+       credits of both links are void. CONTROL returns to 1, and the
+       counters and STATUS to 0.
+     - The bridge is not reset. The core-in-reset flag is set, ID reads
+       work, and every other access, one in its wait states included, gets
+       ERROR until the flag clears.
    * - ``hresetn``
      - 1 hclk cycle, asserted and released at hclk edges
      - The bridge resets and is ready in the first hclk cycle after the
        release.
-     - Configuration, counters and traffic are untouched. A handshake in
-       flight completes or is abandoned.
+     - Configuration, counters, traffic and the core-in-reset flag are
+       untouched. A handshake in flight completes or is abandoned.
    * - Both
      - Each its own minimum
      - As above for each.
@@ -628,7 +684,9 @@ synchronizer and two registered stages to the top logic, and one more
 register to the slices. Counting the first clk rising edge after ``rst_n``
 falls as edge 1, every clk-domain valid and credit output is low after edge
 4 until the unit leaves reset. Before edge 4 the outputs can still change, and
-the partner ends, which are in reset, must ignore them.
+the partner ends, which are in reset, must ignore them. An L2 valid that is
+high when ``rst_n`` falls therefore drops without its transfer, which it
+never does otherwise.
 
 Counting the first clk rising edge after ``rst_n`` rises as edge 1, the top
 logic leaves reset at edge 4 and the slices at edge 5. The top then waits 16
@@ -647,8 +705,9 @@ OKAY.
 
 No port accepts a transfer while the logic behind it is in reset. In
 particular, ``l2sK_rd_data_ready`` and every valid output are low, a request
-on ``xbar_req_valid`` during reset is neither accepted nor counted, and the
-bridge takes no AHB-Lite transfer during ``hresetn``.
+on ``xbar_req_valid`` or a pulse on ``xbar_rsp_credit`` during reset is
+neither accepted nor counted, and the bridge takes no AHB-Lite transfer
+during ``hresetn``.
 
 A clk-domain register access that meets a reset either completes or is
 abandoned, and the held word is never seen half updated.
