@@ -88,6 +88,7 @@
    "+test=reset_core",
    "+test=reset_ahb",
    "+test=reset_both",
+   "+test=reset_limits +seed=3",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ]

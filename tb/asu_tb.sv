@@ -628,6 +628,8 @@ module asu_tb;
     l2_link_rst_n = 1'b0;
     core_reset_active = 1'b1;
     core_reset_cycle = cycle;
+    core_fall_ns = $realtime;
+    record_in_flight();
     lose_outstanding_ops();
     $display("[%0d] rst_n asserted for %0d cycles, crossbar release %0d, L2 release %0d", cycle, low_cycles,
              xbar_offset, l2_offset);
@@ -640,6 +642,7 @@ module asu_tb;
         rst_n = 1'b1;
         core_reset_active = 1'b0;
         core_release_cycle = cycle;
+        core_rise_ns = $realtime;
       end
       if (offset == xbar_offset) begin
         xbar_link_rst_n = 1'b1;
@@ -1774,6 +1777,770 @@ module asu_tb;
     $display("[%0d] reset_both: rst_n swept over %0d cycles of a crossing", cycle, sweep);
   endtask
 
+  // Minimum reset lengths
+  localparam int CORE_RESET_MIN = 16;
+  localparam int AHB_RESET_MIN = 1;
+
+  // Work in flight when rst_n last fell
+  int flight_ops;
+  int flight_credits;
+  int flight_l2_owed;
+  int flight_l2_waiting;
+  logic flight_ahb_wait;
+
+  function automatic int l2_reads_owed();
+    return g_l2[0].u_l2_slice.pending.size() + g_l2[1].u_l2_slice.pending.size()
+           + g_l2[2].u_l2_slice.pending.size() + g_l2[3].u_l2_slice.pending.size();
+  endfunction
+
+  function automatic int l2_ports_waiting();
+    int count;
+    count = 0;
+    for (int k = 0; k < 4; k++) begin
+      count += int'(l2_rd_req_valid[k]) + int'(l2_wr_valid[k]);
+    end
+    return count;
+  endfunction
+
+  function automatic void record_in_flight();
+    flight_ops = live_ops();
+    flight_credits = request_credits;
+    flight_l2_owed = l2_reads_owed();
+    flight_l2_waiting = l2_ports_waiting();
+    flight_ahb_wait = u_ahb.in_wait_state();
+  endfunction
+
+  // Check that a reset met work on the crossbar, L2 and AHB-Lite sides
+  function automatic void check_in_flight(input string what);
+    string ahb_state;
+    ahb_state = "in wait states";
+    if (!flight_ahb_wait) begin
+      ahb_state = "not in wait states";
+    end
+    $display("[%0d] %s: the reset met %0d ops outstanding, %0d request credits held, %0d L2 reads owed, %0d L2 requests waiting, AHB-Lite access %s",
+             cycle, what, flight_ops, flight_credits, flight_l2_owed, flight_l2_waiting, ahb_state);
+    if ((flight_ops == 0) || (flight_l2_owed + flight_l2_waiting == 0) || !flight_ahb_wait) begin
+      fail($sformatf("%s: the reset did not meet traffic in flight on every side", what));
+    end
+  endfunction
+
+  // Random L2 and crossbar behaviour for a start state
+  function automatic void random_links(input int illegal_percent, input logic hold_credits);
+    for (int k = 0; k < 4; k++) begin
+      rd_req_ready_mode[k] = READY_RANDOM;
+      wr_ready_mode[k] = READY_RANDOM;
+      rd_data_mode[k] = READY_RANDOM;
+      latency_min[k] = random_range(2, 8);
+      latency_max[k] = latency_min[k] + random_range(0, 16);
+    end
+    ready_percent = random_range(60, 95);
+    return_grant_policy = GRANT_RANDOM;
+    return_grant_percent = random_range(40, 90);
+    set_traffic(random_range(0, 30), illegal_percent, random_range(20, 80), random_range(16, 512));
+
+    // Let the crossbar hold unused request credits when asked
+    send_gap_percent = hold_credits ? random_range(30, 70) : 0;
+  endfunction
+
+  // Wait until ops are outstanding and the L2 ends are busy
+  task automatic wait_for_traffic();
+    int waited;
+    waited = 0;
+    while (((live_ops() < 4) || (l2_reads_owed() + l2_ports_waiting() == 0)) && (waited < 1000)) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  function automatic string first_access_name(input int kind);
+    case (kind)
+      0: return "ID read";
+      1: return "CONTROL read";
+      2: return "REQ_CREDIT_ERRORS read";
+      3: return "RSP_CREDIT_ERRORS read";
+      default: return "RSP_CREDIT_ERRORS clear";
+    endcase
+  endfunction
+
+  function automatic string access_name(input int kind);
+    case (kind)
+      0: return "CONTROL write";
+      1: return "counter read";
+      2: return "counter clear";
+      default: return "STATUS read";
+    endcase
+  endfunction
+
+  // Start a clk-domain access and return once it is in its wait states
+  task automatic start_core_access(input int kind, input logic [31:0] value, output int id);
+    int waited;
+    case (kind)
+      0: id = u_ahb.submit(1'b1, REG_CONTROL, 3'd2, value, 0);
+      1: id = u_ahb.submit(1'b0, REG_ILLEGAL_OPCODE_COUNT, 3'd2, 32'd0, 0);
+      2: id = u_ahb.submit(1'b1, REG_ILLEGAL_OPCODE_COUNT, 3'd2, value, 0);
+      default: id = u_ahb.submit(1'b0, REG_STATUS, 3'd2, 32'd0, 0);
+    endcase
+    waited = 0;
+    while (!((u_ahb.active_id == id) && u_ahb.in_wait_state()) && (waited < 200)) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // Put a full-mask op at the head of the crossbar queue, to go on the first credit
+  function automatic void queue_first_request(input logic [32:0] line);
+    request_t request;
+    request.addr = line;
+    request.opcode = 4'(random_range(0, 10));
+    request.mask = 32'hFFFFFFFF;
+    request.data = random_operand(request.opcode, line);
+    request.without_credit = 1'b0;
+    send_queue.push_front(request);
+  endfunction
+
+  // The first request after rst_n goes in the cycle after the first credit pulse
+  task automatic check_first_request(input string what);
+    wait_first_credit(300);
+    @(posedge clk);
+    if (!first_request_sent || (first_request_cycle != first_credit_cycle)) begin
+      fail($sformatf("%s: the crossbar did not send its first request in the cycle after the first credit", what));
+    end
+  endtask
+
+  // Read CONTROL with its address phase at hclk edge 9 after the rst_n release, by when the
+  // core-in-reset flag must be clear
+  task automatic read_at_flag_limit(input string what);
+    int id;
+    logic [31:0] data;
+    int response;
+    while (core_reset_active || (u_ahb.core_release_edges < FLAG_CLEAR_EDGES - 1)) begin
+      @(negedge hclk);
+    end
+    id = u_ahb.submit(1'b0, REG_CONTROL, 3'd2, 32'd0, 0);
+    u_ahb.wait_result(id, data, response);
+    if (u_ahb.watch_release_edge != FLAG_CLEAR_EDGES + 1) begin
+      fail($sformatf("%s: the CONTROL read was taken at hclk edge %0d after the rst_n release, not at edge %0d", what,
+                     u_ahb.watch_release_edge, FLAG_CLEAR_EDGES + 1));
+    end
+    if (response != RESP_OKAY) begin
+      fail($sformatf("%s: CONTROL read at hclk edge %0d after the rst_n release answered %s", what,
+                     FLAG_CLEAR_EDGES + 1, response_name(response)));
+    end else if (data != 32'd1) begin
+      fail($sformatf("%s: CONTROL reads %h after rst_n, expected its reset value 1", what, data));
+    end
+  endtask
+
+  // Stop traffic and compare every register with the model once the accepted ops have returned and every return
+  // credit is granted. Requests still queued behind CONTROL = 0 go after the check.
+  task automatic settle_and_check(input string what);
+    int waited;
+    traffic_on = 1'b0;
+    return_grant_policy = GRANT_ALWAYS;
+    if (expected_credit_enable) begin
+      drain(what, 8000);
+    end else begin
+      waited = 0;
+      while ((live_ops() > 0) && (waited < 8000)) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    wait_cycles(40);
+    check_registers(what);
+    if (!expected_credit_enable) begin
+      set_credit_enable(1'b1);
+      drain(what, 8000);
+    end
+  endtask
+
+  // Give every counter a value other than its reset value
+  task automatic load_counters(input int illegal_ops, input int dropped_requests, input int dropped_credits);
+    request_t request;
+    traffic_on = 1'b0;
+    return_grant_policy = GRANT_ALWAYS;
+    drain("counter load", 6000);
+    for (int i = 0; i < illegal_ops; i++) begin
+      push_request(33'h0_00B0_0000 + 33'(i), 4'(random_range(11, 15)), random32(), '0);
+    end
+    drain("counter load illegal ops", 2000);
+
+    // Use up every request credit, then send requests without one
+    set_credit_enable(1'b0);
+    wait_cycles(50);
+    for (int i = request_credits; i > 0; i--) begin
+      push_request(33'h0_00B1_0000 + 33'(i), OP_ADD, 32'h000000FF, {32{32'd1}});
+    end
+    request.addr = 33'h0_00B2_0000;
+    request.opcode = OP_ADD;
+    request.mask = 32'hFFFFFFFF;
+    request.data = '0;
+    request.without_credit = 1'b1;
+    for (int i = 0; i < dropped_requests; i++) begin
+      send_queue.push_back(request);
+    end
+    drain("counter load requests without credit", 3000);
+    set_credit_enable(1'b1);
+
+    // Grant return credits beyond the 15 that the unit holds
+    return_grant_policy = GRANT_HOLD;
+    wait_cycles(50);
+    forced_return_grants = 15 - return_credits_owed + dropped_credits;
+    wait_cycles(40);
+    return_credits_owed = 15;
+    expected_return_credit_errors = 16'(dropped_credits);
+    return_grant_policy = GRANT_ALWAYS;
+    check_registers("counters loaded");
+  endtask
+
+  // rst_n alone at its minimum length in mid-traffic, from random start states
+  task automatic test_reset_core_traffic();
+    string what;
+    int kind;
+    int id;
+    logic [31:0] data;
+    int response;
+
+    exact_reset_edges = 1'b1;
+    traffic_base = 33'h0_00A0_0000;
+    hot_base = 33'h0_00A1_0000;
+    wait_first_credit(200);
+    for (int round = 0; round < 4; round++) begin
+      what = $sformatf("reset_core_traffic round %0d", round);
+
+      // Build a random start state under traffic
+      random_links(5, round % 2 == 1);
+      traffic_on = 1'b1;
+      wait_cycles(random_range(80, 300));
+
+      // Reset under a clk-domain access in its wait states, and read ID and a counter while rst_n is low
+      kind = round % 4;
+      wait_for_traffic();
+      start_core_access(kind, random32() & 32'd1, id);
+      wait_cycles(random_range(0, 5));
+      fork
+        core_reset(CORE_RESET_MIN, random_range(-8, 8), random_range(-8, 8));
+        begin
+          u_ahb.wait_result(id, data, response);
+          if (flight_ahb_wait && (response != RESP_ERROR)) begin
+            fail($sformatf("%s: %s in its wait states when rst_n fell answered %s, expected ERROR", what,
+                           access_name(kind), response_name(response)));
+          end
+          if (core_reset_active) begin
+            expect_read(REG_ID, ID_VALUE, 32'hFFFFFFFF, {what, " ID read while rst_n is low"});
+          end
+          if (core_reset_active) begin
+            reg_read(REG_ILLEGAL_OPCODE_COUNT, data, response);
+          end
+        end
+      join
+      check_in_flight(what);
+      $display("[%0d] %s: %s cut by rst_n answered %s", cycle, what, access_name(kind), response_name(response));
+
+      // First accesses after the release: the flag limit on AHB-Lite and the first credit on the crossbar
+      send_gap_percent = 0;
+      queue_first_request(33'h0_00A2_0000 + 33'(round));
+      read_at_flag_limit(what);
+      check_first_request(what);
+      $display("[%0d] %s: CONTROL read at hclk edge %0d after the release, first request in the cycle after the first credit",
+               cycle, what, FLAG_CLEAR_EDGES + 1);
+      wait_cycles(random_range(50, 150));
+      settle_and_check({what, " after traffic"});
+    end
+  endtask
+
+  // hresetn alone in mid-traffic, at its minimum length but for one long round, with the counters loaded
+  task automatic test_reset_ahb_traffic();
+    string what;
+    int kind;
+    int first_kind;
+    int id;
+    int id_first;
+    int length;
+    int returns_before;
+    int credits_before;
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] first_data;
+    logic [31:0] final_data;
+    logic [31:0] expected;
+    int response;
+    int first_response;
+
+    exact_reset_edges = 1'b1;
+    traffic_base = 33'h0_00C0_0000;
+    hot_base = 33'h0_00C1_0000;
+    wait_first_credit(200);
+    load_counters(random_range(1, 9), random_range(1, 3), random_range(1, 5));
+    $display("[%0d] reset_ahb_traffic: counters loaded to %0d, %0d and %0d", cycle, expected_illegal_count,
+             expected_request_credit_errors, expected_return_credit_errors);
+
+    for (int round = 0; round < 5; round++) begin
+      what = $sformatf("reset_ahb_traffic round %0d", round);
+      length = (round == 4) ? 24 : AHB_RESET_MIN;
+
+      // No illegal opcodes, so the counters stay put under traffic
+      random_links(0, round % 2 == 1);
+      if (length > AHB_RESET_MIN) begin
+        set_l2_all(READY_ALWAYS, READY_ALWAYS, READY_ALWAYS, 4, 12);
+        return_grant_policy = GRANT_ALWAYS;
+        send_gap_percent = 0;
+      end
+      traffic_on = 1'b1;
+      wait_cycles(random_range(80, 250));
+
+      // Cut a clk-domain access in its wait states, with the first access after the release queued
+      kind = round % 4;
+      address = (kind == 0) ? REG_CONTROL : ((kind == 3) ? REG_STATUS : REG_ILLEGAL_OPCODE_COUNT);
+      old_value = (kind == 0) ? {31'd0, expected_credit_enable} : {16'd0, expected_illegal_count};
+      new_value = (kind == 0) ? {31'd0, !expected_credit_enable} : ((kind == 2) ? 32'd0 : old_value);
+      wait_for_traffic();
+      start_core_access(kind, new_value, id);
+      wait_cycles(random_range(0, 4));
+      u_ahb.schedule_reset(0, length);
+      wait (!hresetn);
+      record_in_flight();
+      flight_ahb_wait = u_ahb.reset_cut_wait;
+      returns_before = returns_total;
+      credits_before = request_credits_total;
+      first_kind = (2 * round + 1) % 5;
+      case (first_kind)
+        0: id_first = u_ahb.submit(1'b0, REG_ID, 3'd2, 32'd0, 0);
+        1: id_first = u_ahb.submit(1'b0, REG_CONTROL, 3'd2, 32'd0, 0);
+        2: id_first = u_ahb.submit(1'b0, REG_REQ_CREDIT_ERRORS, 3'd2, 32'd0, 0);
+        3: id_first = u_ahb.submit(1'b0, REG_RSP_CREDIT_ERRORS, 3'd2, 32'd0, 0);
+        default: id_first = u_ahb.submit(1'b1, REG_RSP_CREDIT_ERRORS, 3'd2, random32(), 0);
+      endcase
+      wait (hresetn);
+      check_in_flight(what);
+
+      // Traffic carries on through a long hresetn
+      if (length > AHB_RESET_MIN) begin
+        $display("[%0d] %s: %0d returns and %0d request credits during %0d hclk cycles of hresetn", cycle, what,
+                 returns_total - returns_before, request_credits_total - credits_before, length);
+        if (returns_total == returns_before) begin
+          fail($sformatf("%s: no return during hresetn with %0d ops outstanding", what, flight_ops));
+        end
+      end
+
+      // The cut access ends with the reset, and the first access after it is taken normally
+      u_ahb.wait_result(id, data, response);
+      u_ahb.wait_result(id_first, first_data, first_response);
+      check_first_cycle(id_first, $sformatf("%s first access", what));
+      case (first_kind)
+        0: expected = ID_VALUE;
+        1: expected = {31'd0, expected_credit_enable};
+        2: expected = {16'd0, expected_request_credit_errors};
+        3: expected = {16'd0, expected_return_credit_errors};
+        default: expected = 32'd0;
+      endcase
+      if (first_response != RESP_OKAY) begin
+        fail($sformatf("%s: first access after hresetn answered %s", what, response_name(first_response)));
+      end else if ((first_kind >= 2) && (first_kind <= 3) && (first_data != expected)) begin
+        fail($sformatf("%s: counter reads %h in the first cycle after hresetn, expected %h", what, first_data,
+                       expected));
+      end else if ((first_kind <= 1) && (first_data != expected) && !((kind == 0) && (first_kind == 1)
+                                                                         && (first_data == new_value))) begin
+        fail($sformatf("%s: first read after hresetn gave %h, expected %h", what, first_data, expected));
+      end
+      if (first_kind == 4) begin
+        expected_return_credit_errors = 16'd0;
+      end
+
+      // The cut access took effect completely or not at all
+      if (kind != 3) begin
+        reg_read(address, final_data, response);
+        if ((response != RESP_OKAY) || ((final_data != old_value) && (final_data != new_value))) begin
+          fail($sformatf("%s: %h reads %h (%s) after a cut %s, expected %h or %h", what, address, final_data,
+                         response_name(response), access_name(kind), old_value, new_value));
+        end
+        if ((kind == 0) && (first_kind == 1) && (first_data != final_data)) begin
+          fail($sformatf("%s: CONTROL read %h in the first cycle and %h after", what, first_data, final_data));
+        end
+        if (kind == 0) begin
+          expected_credit_enable = final_data[0];
+        end else begin
+          expected_illegal_count = final_data[15:0];
+        end
+      end
+      $display("[%0d] %s: %s cut by %0d hclk cycles of hresetn, %s in the first cycle after it %s", cycle, what,
+               access_name(kind), length, first_access_name(first_kind), response_name(first_response));
+
+      // Configuration and counters are untouched
+      send_gap_percent = 0;
+      settle_and_check({what, " after traffic"});
+    end
+  endtask
+
+  // Both resets at their minimum lengths in mid-traffic, in random order, from random start states
+  task automatic test_reset_both_traffic();
+    string what;
+    int kind;
+    int id;
+    int id_first;
+    int lead;
+    logic ahb_cut;
+    logic [31:0] data;
+    int response;
+
+    exact_reset_edges = 1'b1;
+    traffic_base = 33'h0_00E0_0000;
+    hot_base = 33'h0_00E1_0000;
+    wait_first_credit(200);
+    for (int round = 0; round < 4; round++) begin
+      what = $sformatf("reset_both_traffic round %0d", round);
+      random_links(5, round % 2 == 1);
+      traffic_on = 1'b1;
+      wait_cycles(random_range(80, 300));
+      kind = round % 4;
+      wait_for_traffic();
+      start_core_access(kind, random32() & 32'd1, id);
+      wait_cycles(random_range(0, 4));
+
+      // hresetn leads rst_n by up to 2 hclk cycles or follows it by up to 6, so either can be released first
+      lead = (round % 2 == 0) ? random_range(-2, 0) : random_range(1, 6);
+      ahb_cut = 1'b0;
+      id_first = -1;
+      fork
+        begin
+          if (lead <= 0) begin
+            u_ahb.schedule_reset(0, AHB_RESET_MIN);
+            wait (!hresetn);
+            ahb_cut = u_ahb.reset_cut_wait;
+            id_first = u_ahb.submit(1'b0, REG_CONTROL, 3'd2, 32'd0, 0);
+            repeat (-lead) @(posedge hclk);
+          end
+          core_reset(CORE_RESET_MIN, random_range(-8, 8), random_range(-8, 8));
+        end
+        begin
+          if (lead > 0) begin
+            wait (core_reset_active);
+            repeat (lead) @(posedge hclk);
+            u_ahb.schedule_reset(0, AHB_RESET_MIN);
+            wait (!hresetn);
+            id_first = u_ahb.submit(1'b0, REG_CONTROL, 3'd2, 32'd0, 0);
+          end
+        end
+      join
+      send_gap_percent = 0;
+      queue_first_request(33'h0_00E2_0000 + 33'(round));
+      if (lead <= 0) begin
+        flight_ahb_wait = ahb_cut;
+      end
+      check_in_flight(what);
+
+      // Check the cut access and the first access after hresetn, which the monitor judges by the flag
+      u_ahb.wait_result(id, data, response);
+      if (response == RESP_OKAY) begin
+        fail($sformatf("%s: %s in its wait states answered OKAY through both resets", what, access_name(kind)));
+      end
+      u_ahb.wait_result(id_first, data, response);
+      check_first_cycle(id_first, $sformatf("%s first access", what));
+      if ((response == RESP_OKAY) && (data != 32'd1)) begin
+        fail($sformatf("%s: CONTROL reads %h after both resets, expected 1", what, data));
+      end
+      $display("[%0d] %s: hresetn %0d hclk cycles after rst_n, %s cut, first access after hresetn %s", cycle, what,
+               lead, access_name(kind), response_name(response));
+
+      // Every register holds its reset value, and the crossbar starts on the first credit
+      poll_after_reset(REG_CONTROL, 32'd1, {what, " CONTROL"});
+      check_first_request(what);
+      wait_cycles(random_range(50, 150));
+      settle_and_check({what, " after traffic"});
+    end
+  endtask
+
+  // Longest clk-domain read alone and right behind another one, in hclk cycles. The ports do not show when a
+  // handshake returns to zero, so the sweeps run over both reads, which covers one whole four-phase handshake
+  task automatic measure_handshake(output int alone, output int behind);
+    int first_id;
+    int second_id;
+    logic [31:0] data;
+    int response;
+    alone = 0;
+    behind = 0;
+    for (int i = 0; i < 4; i++) begin
+      first_id = u_ahb.submit(1'b0, REG_CONTROL, 3'd2, 32'd0, 0);
+      second_id = u_ahb.submit(1'b0, REG_CONTROL, 3'd2, 32'd0, 0);
+      u_ahb.wait_result(second_id, data, response);
+      if (u_ahb.result_end[first_id] - u_ahb.result_start[first_id] > alone) begin
+        alone = int'(u_ahb.result_end[first_id] - u_ahb.result_start[first_id]);
+      end
+      if (u_ahb.result_end[second_id] - u_ahb.result_start[second_id] > behind) begin
+        behind = int'(u_ahb.result_end[second_id] - u_ahb.result_start[second_id]);
+      end
+      wait_cycles(random_range(3, 17));
+    end
+  endtask
+
+  // Fail a sweep whose window did not reach both sides of the handshake
+  function automatic void check_sweep_span(input string what, input int cut_count, input int completed_count);
+    if ((cut_count == 0) || (completed_count == 0)) begin
+      fail($sformatf("%s: the sweep saw %0d cut and %0d completed accesses, so it did not span the handshake", what,
+                     cut_count, completed_count));
+    end
+  endfunction
+
+  // rst_n alone at its minimum length in each clk cycle of one register handshake, from random start states
+  task automatic test_reset_core_sweep();
+    int alone;
+    int behind;
+    int window;
+    int id;
+    int cut [2];
+    int completed [2];
+    logic control;
+    logic [15:0] illegal;
+    logic [31:0] data;
+    int response;
+    string what;
+
+    exact_reset_edges = 1'b1;
+    set_l2_all(READY_RANDOM, READY_RANDOM, READY_ALWAYS, 2, 10);
+    ready_percent = 85;
+    return_grant_policy = GRANT_RANDOM;
+    return_grant_percent = 70;
+    set_traffic(10, 0, 50, 256);
+    traffic_base = 33'h0_00D0_0000;
+    hot_base = 33'h0_00D1_0000;
+    wait_first_credit(200);
+    measure_handshake(alone, behind);
+    window = 3 * (alone + behind + 2);
+    $display("[%0d] reset_core_sweep: a clk-domain read takes %0d hclk cycles alone and %0d behind another, sweeping rst_n over %0d clk cycles",
+             cycle, alone, behind, window);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      cut[kind] = 0;
+      completed[kind] = 0;
+      for (int offset = 0; offset < window; offset++) begin
+        what = $sformatf("reset_core_sweep %s offset %0d", access_name(kind), offset);
+        random_start_state(control, illegal);
+        traffic_on = 1'b1;
+        wait_cycles(random_range(5, 30));
+
+        // CONTROL is written to 0, which the reset must undo whatever the write reached
+        if (kind == 0) begin
+          id = u_ahb.submit(1'b1, REG_CONTROL, 3'd2, 32'd0, 0);
+        end else begin
+          id = u_ahb.submit(1'b0, REG_ILLEGAL_OPCODE_COUNT, 3'd2, 32'd0, 0);
+        end
+        while (u_ahb.result_start[id] < 0) begin
+          @(posedge clk);
+        end
+        wait_cycles(offset);
+        core_reset(CORE_RESET_MIN, random_range(-8, 8), random_range(-8, 8));
+        queue_first_request(33'h0_00D2_0000 + 33'(offset));
+        u_ahb.wait_result(id, data, response);
+        if (response == RESP_ERROR) begin
+          cut[kind]++;
+        end else if (response == RESP_OKAY) begin
+          completed[kind]++;
+        end else begin
+          fail($sformatf("%s: access %s with no hresetn", what, response_name(response)));
+        end
+        if ((kind == 1) && (response == RESP_OKAY) && (data != {16'd0, illegal})) begin
+          fail($sformatf("%s: counter read answered OKAY with %h, expected the value before the reset, %h", what, data,
+                         illegal));
+        end
+        $display("[%0d] %s: %s", cycle, what, response_name(response));
+        poll_after_reset(REG_CONTROL, 32'd1, {what, " CONTROL"});
+        expect_read(REG_ILLEGAL_OPCODE_COUNT, 32'd0, 32'hFFFFFFFF, {what, " ILLEGAL_OPCODE_COUNT"});
+        check_first_request(what);
+        check_credit_behaviour(1'b1, what);
+      end
+      check_sweep_span($sformatf("reset_core_sweep %s", access_name(kind)), cut[kind], completed[kind]);
+    end
+    traffic_on = 1'b0;
+    drain("traffic after rst_n sweep", 6000);
+  endtask
+
+  // hresetn alone at its minimum length in each hclk cycle of one register handshake, from random start states
+  task automatic test_reset_ahb_sweep();
+    int alone;
+    int behind;
+    int window;
+    int id;
+    int id_first;
+    int cut [3];
+    int completed [3];
+    logic control;
+    logic [15:0] illegal;
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] first_data;
+    logic [31:0] final_data;
+    int response;
+    int first_response;
+    int final_response;
+    string what;
+
+    exact_reset_edges = 1'b1;
+    set_l2_all(READY_RANDOM, READY_RANDOM, READY_ALWAYS, 2, 10);
+    ready_percent = 85;
+    return_grant_policy = GRANT_RANDOM;
+    return_grant_percent = 70;
+    set_traffic(10, 0, 50, 256);
+    traffic_base = 33'h0_00F0_0000;
+    hot_base = 33'h0_00F1_0000;
+    wait_first_credit(200);
+    measure_handshake(alone, behind);
+    window = alone + behind + 2;
+    $display("[%0d] reset_ahb_sweep: a clk-domain read takes %0d hclk cycles alone and %0d behind another, sweeping hresetn over %0d hclk cycles",
+             cycle, alone, behind, window);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      cut[kind] = 0;
+      completed[kind] = 0;
+      for (int offset = 1; offset <= window; offset++) begin
+        what = $sformatf("reset_ahb_sweep %s offset %0d", access_name(kind), offset);
+        random_start_state(control, illegal);
+        traffic_on = 1'b1;
+        wait_cycles(random_range(0, 20));
+        address = (kind == 0) ? REG_CONTROL : REG_ILLEGAL_OPCODE_COUNT;
+        old_value = (kind == 0) ? {31'd0, control} : {16'd0, illegal};
+        new_value = (kind == 0) ? {31'd0, !control} : ((kind == 2) ? 32'd0 : old_value);
+        id = u_ahb.submit(kind != 1, address, 3'd2, new_value, offset);
+
+        // Queue a read of the same register for the first cycle after the release
+        wait (!hresetn);
+        id_first = u_ahb.submit(1'b0, address, 3'd2, 32'd0, 0);
+        u_ahb.wait_result(id, data, response);
+        if (response == RESP_ABORTED) begin
+          cut[kind]++;
+        end else if (response == RESP_OKAY) begin
+          completed[kind]++;
+        end else begin
+          fail($sformatf("%s: access answered ERROR with rst_n high", what));
+        end
+        if ((kind == 1) && (response == RESP_OKAY) && (data != old_value)) begin
+          fail($sformatf("%s: counter read gave %h, expected %h", what, data, old_value));
+        end
+        u_ahb.wait_result(id_first, first_data, first_response);
+        check_first_cycle(id_first, {what, " read-back"});
+        reg_read(address, final_data, final_response);
+
+        // Old or new value, never a mix, the same in both read-backs, and new after an OKAY write
+        if ((first_response != RESP_OKAY) || (final_response != RESP_OKAY)) begin
+          fail($sformatf("%s: read-backs answered %s and %s", what, response_name(first_response),
+                         response_name(final_response)));
+        end else begin
+          if ((final_data != old_value) && (final_data != new_value)) begin
+            fail($sformatf("%s: %h reads %h, neither old %h nor new %h", what, address, final_data, old_value,
+                           new_value));
+          end
+          if (first_data != final_data) begin
+            fail($sformatf("%s: read-backs of %h disagree (%h, then %h)", what, address, first_data, final_data));
+          end
+          if ((kind != 1) && (response == RESP_OKAY) && (final_data != new_value)) begin
+            fail($sformatf("%s: write of %h answered OKAY but %h reads %h", what, new_value, address, final_data));
+          end
+        end
+        if (kind == 0) begin
+          expected_credit_enable = final_data[0];
+        end else begin
+          expected_illegal_count = final_data[15:0];
+        end
+        $display("[%0d] %s: %s, reads back %h", cycle, what, response_name(response), final_data);
+
+        // The register not addressed is untouched
+        if (kind == 0) begin
+          expect_read(REG_ILLEGAL_OPCODE_COUNT, {16'd0, illegal}, 32'hFFFFFFFF, {what, " ILLEGAL_OPCODE_COUNT"});
+        end else begin
+          expect_read(REG_CONTROL, {31'd0, control}, 32'hFFFFFFFF, {what, " CONTROL"});
+        end
+        check_credit_behaviour(expected_credit_enable, what);
+      end
+      check_sweep_span($sformatf("reset_ahb_sweep %s", access_name(kind)), cut[kind], completed[kind]);
+    end
+    set_credit_enable(1'b1);
+    traffic_on = 1'b0;
+    drain("traffic after hresetn sweep", 6000);
+  endtask
+
+  // Both resets at their minimum lengths in each hclk cycle of one register handshake, from random start states
+  task automatic test_reset_both_sweep();
+    int alone;
+    int behind;
+    int window;
+    int id;
+    int id_first;
+    int cut [2];
+    int completed [2];
+    logic control;
+    logic [15:0] illegal;
+    logic [31:0] data;
+    int response;
+    int first_response;
+    string what;
+
+    exact_reset_edges = 1'b1;
+    set_l2_all(READY_RANDOM, READY_RANDOM, READY_ALWAYS, 2, 10);
+    ready_percent = 85;
+    return_grant_policy = GRANT_RANDOM;
+    return_grant_percent = 70;
+    set_traffic(10, 0, 50, 256);
+    traffic_base = 33'h0_00F8_0000;
+    hot_base = 33'h0_00F9_0000;
+    wait_first_credit(200);
+    measure_handshake(alone, behind);
+    window = alone + behind + 2;
+    $display("[%0d] reset_both_sweep: a clk-domain read takes %0d hclk cycles alone and %0d behind another, sweeping both resets over %0d hclk cycles",
+             cycle, alone, behind, window);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      cut[kind] = 0;
+      completed[kind] = 0;
+      for (int offset = 1; offset <= window; offset++) begin
+        what = $sformatf("reset_both_sweep %s offset %0d", access_name(kind), offset);
+        random_start_state(control, illegal);
+        traffic_on = 1'b1;
+        wait_cycles(random_range(0, 20));
+        if (kind == 0) begin
+          id = u_ahb.submit(1'b1, REG_CONTROL, 3'd2, 32'd0, offset);
+        end else begin
+          id = u_ahb.submit(1'b0, REG_ILLEGAL_OPCODE_COUNT, 3'd2, 32'd0, offset);
+        end
+
+        // Drop rst_n in the clk cycle after hresetn, so that the read queued behind meets the core-in-reset flag
+        wait (!hresetn);
+        id_first = u_ahb.submit(1'b0, REG_CONTROL, 3'd2, 32'd0, 0);
+        core_reset(CORE_RESET_MIN, random_range(-8, 8), random_range(-8, 8));
+        queue_first_request(33'h0_00FA_0000 + 33'(offset));
+        u_ahb.wait_result(id, data, response);
+        if (response == RESP_ABORTED) begin
+          cut[kind]++;
+        end else if (response == RESP_OKAY) begin
+          completed[kind]++;
+        end else begin
+          fail($sformatf("%s: access answered ERROR before either reset", what));
+        end
+        if ((kind == 1) && (response == RESP_OKAY) && (data != {16'd0, illegal})) begin
+          fail($sformatf("%s: counter read gave %h, expected %h", what, data, illegal));
+        end
+        u_ahb.wait_result(id_first, data, first_response);
+        check_first_cycle(id_first, {what, " first access"});
+        if (first_response != RESP_ERROR) begin
+          fail($sformatf("%s: CONTROL read in the first cycle after hresetn, with rst_n low, answered %s", what,
+                         response_name(first_response)));
+        end
+        $display("[%0d] %s: %s, first access after hresetn %s", cycle, what, response_name(response),
+                 response_name(first_response));
+
+        // After both, every register holds its reset value
+        poll_after_reset(REG_CONTROL, 32'd1, {what, " CONTROL"});
+        expect_read(REG_ILLEGAL_OPCODE_COUNT, 32'd0, 32'hFFFFFFFF, {what, " ILLEGAL_OPCODE_COUNT"});
+        check_first_request(what);
+        check_credit_behaviour(1'b1, what);
+      end
+      check_sweep_span($sformatf("reset_both_sweep %s", access_name(kind)), cut[kind], completed[kind]);
+    end
+    traffic_on = 1'b0;
+    drain("traffic after both-reset sweep", 6000);
+  endtask
+
   // Random mixed traffic with random stalls on every link
   task automatic test_random();
     int phase_cycles;
@@ -1844,6 +2611,9 @@ module asu_tb;
     l2_link_rst_n = 1'b0;
     core_reset_active = 1'b1;
     core_reset_cycle = 0;
+    core_fall_ns = 0.0;
+    core_rise_ns = 0.0;
+    exact_reset_edges = 1'b0;
     traffic_on = 1'b0;
     idle_noise = 1'b0;
     reset_probe = 1'b0;
@@ -1871,6 +2641,7 @@ module asu_tb;
     l2_link_rst_n = 1'b1;
     core_reset_active = 1'b0;
     core_release_cycle = cycle;
+    core_rise_ns = $realtime;
 
     case (test_name)
       "workload":   test_workload();
@@ -1882,6 +2653,20 @@ module asu_tb;
       "reset_core": test_reset_core();
       "reset_ahb":  test_reset_ahb();
       "reset_both": test_reset_both();
+      "reset_core_traffic": test_reset_core_traffic();
+      "reset_ahb_traffic":  test_reset_ahb_traffic();
+      "reset_both_traffic": test_reset_both_traffic();
+      "reset_core_sweep":   test_reset_core_sweep();
+      "reset_ahb_sweep":    test_reset_ahb_sweep();
+      "reset_both_sweep":   test_reset_both_sweep();
+      "reset_limits": begin
+        test_reset_core_traffic();
+        test_reset_ahb_traffic();
+        test_reset_both_traffic();
+        test_reset_core_sweep();
+        test_reset_ahb_sweep();
+        test_reset_both_sweep();
+      end
       "random":     test_random();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

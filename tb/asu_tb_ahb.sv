@@ -60,6 +60,7 @@ module asu_tb_ahb
   int reset_left;
   logic data_phase;
   longint release_cycle;
+  logic reset_cut_wait;
 
   initial begin
     hresetn = 1'b0;
@@ -77,6 +78,7 @@ module asu_tb_ahb
     reset_start = -1;
     next_id = 0;
     data_phase = 1'b0;
+    reset_cut_wait = 1'b0;
   end
 
   // Queue a transfer; reset_offset > 0 asserts hresetn that many cycles after its address phase starts
@@ -103,6 +105,10 @@ module asu_tb_ahb
   function automatic void schedule_reset(input int delay, input int length);
     reset_start = hclk_cycle + longint'(delay);
     reset_length = length;
+  endfunction
+
+  function automatic logic in_wait_state();
+    return (state == STATE_DATA) && !hreadyout;
   endfunction
 
   function automatic logic reset_pending();
@@ -173,7 +179,12 @@ module asu_tb_ahb
     end
 
     if ((reset_start >= 0) && (hclk_cycle >= reset_start)) begin
-      if ((state == STATE_ADDRESS) || (state == STATE_DATA)) begin
+
+      // Keep the response of a data phase that ends at this edge, and cut only a transfer still waiting
+      reset_cut_wait = (state == STATE_DATA) && !hreadyout;
+      if ((state == STATE_DATA) && hreadyout) begin
+        finish_active(hresp ? RESP_ERROR : RESP_OKAY);
+      end else if ((state == STATE_ADDRESS) || (state == STATE_DATA)) begin
         finish_active(RESP_ABORTED);
       end
       reset_start = -1;
@@ -239,6 +250,101 @@ module asu_tb_ahb
           end
         end
       endcase
+    end
+  end
+
+  // Judge every transfer at the ports against the core-in-reset rules. rst_n counts as low at an edge only when
+  // it fell at least EDGE_MARGIN_NS before it, because the bench can drop it on the edge itself.
+  localparam real EDGE_MARGIN_NS = 0.05;
+  localparam int WAIT_LIMIT = 16;
+
+  int core_release_edges;
+  logic hresetn_seen_low;
+  logic watch_active;
+  logic watch_core;
+  logic watch_id;
+  logic watch_must_error;
+  logic watch_must_answer;
+  logic watch_core_high;
+  logic [11:0] watch_address;
+  int watch_release_edge;
+  int watch_waits;
+  logic core_low;
+
+  initial begin
+    core_release_edges = 0;
+    hresetn_seen_low = 1'b0;
+    watch_active = 1'b0;
+  end
+
+  function automatic logic is_core_register(input logic [11:0] address, input logic write);
+    case (address)
+      12'h004, 12'h010, 12'h014, 12'h018: return 1'b1;
+      12'h008: return !write;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  always @(posedge hclk) begin
+    core_low = core_reset_active && ($realtime - core_fall_ns >= EDGE_MARGIN_NS);
+
+    // Count hclk edges since the rst_n release, the first edge after it being edge 1
+    if (core_reset_active || ($realtime - core_rise_ns < EDGE_MARGIN_NS)) begin
+      core_release_edges = 0;
+    end else if (core_release_edges < 1000000) begin
+      core_release_edges++;
+    end
+
+    // Check the bridge outputs in the cycle after an edge that saw hresetn low
+    if (hresetn_seen_low && (!hreadyout || hresp)) begin
+      fail($sformatf("AHB bridge shows hreadyout %b hresp %b during hresetn or in the first cycle after it",
+                     hreadyout, hresp));
+    end
+    hresetn_seen_low = !hresetn;
+
+    // Follow the data phase of the transfer taken last
+    if (watch_active) begin
+      if (!hresetn) begin
+        watch_active = 1'b0;
+      end else if (hreadyout) begin
+        if (watch_must_error && !hresp) begin
+          fail($sformatf("AHB access to %h answered OKAY although rst_n was low at its address phase or in a wait state",
+                         watch_address));
+        end
+        if (watch_must_answer && watch_core_high && hresp) begin
+          fail($sformatf("AHB access to %h answered ERROR with its address phase %0d hclk edges after the rst_n release, where the core-in-reset flag must be clear within %0d",
+                         watch_address, watch_release_edge, FLAG_CLEAR_EDGES));
+        end
+        if (watch_id && (hresp || (watch_waits != 0))) begin
+          fail($sformatf("ID read answered %s after %0d wait states", hresp ? "ERROR" : "OKAY", watch_waits));
+        end
+        watch_active = 1'b0;
+      end else begin
+        if (!hresp && core_low) begin
+          watch_must_error = 1'b1;
+        end
+        watch_waits++;
+        if (watch_core_high && (watch_waits == WAIT_LIMIT + 1)) begin
+          fail($sformatf("AHB access to %h waits more than %0d hclk cycles with rst_n high", watch_address,
+                         WAIT_LIMIT));
+        end
+      end
+      if (core_reset_active) begin
+        watch_core_high = 1'b0;
+      end
+    end
+
+    // Classify a transfer taken at this edge
+    if (hresetn && hsel && htrans[1] && hreadyout) begin
+      watch_active = 1'b1;
+      watch_address = haddr;
+      watch_core = (hsize == 3'd2) && (haddr[1:0] == 2'd0) && is_core_register(haddr, hwrite);
+      watch_id = (hsize == 3'd2) && (haddr == 12'h000) && !hwrite;
+      watch_must_error = watch_core && core_low;
+      watch_must_answer = watch_core && !core_reset_active && (core_release_edges > FLAG_CLEAR_EDGES);
+      watch_core_high = !core_reset_active;
+      watch_release_edge = core_release_edges;
+      watch_waits = 0;
     end
   end
 

@@ -23,10 +23,25 @@ package asu_tb_env;
   logic reset_probe;
   int reset_probes_sent;
 
+  // Times of the last rst_n edges, for checks made on hclk
+  real core_fall_ns;
+  real core_rise_ns;
+
+  // The core-in-reset flag clears within 8 hclk cycles of the rst_n release
+  localparam int FLAG_CLEAR_EDGES = 8;
+
+  // Outputs are low after edge 4 once rst_n has fallen. The general check leaves two cycles of margin, and the
+  // reset tests that set exact_reset_edges take the edge as written.
+  logic exact_reset_edges;
+
+  function automatic logic reset_reached_outputs();
+    return core_reset_active && (cycle > core_reset_cycle + (exact_reset_edges ? 4 : 6));
+  endfunction
+
   // Outputs are low from edge 5 after rst_n falls (with margin) to edge 5 after its release, as seen at the edges
   function automatic logic outputs_held_low();
     if (core_reset_active) begin
-      return cycle > core_reset_cycle + 6;
+      return reset_reached_outputs();
     end
     return cycle <= core_release_cycle + 5;
   endfunction
@@ -187,6 +202,8 @@ package asu_tb_env;
   int request_credits_total;
   logic first_credit_seen;
   longint first_credit_cycle;
+  logic first_request_sent;
+  longint first_request_cycle;
   int return_credits_owed;
   int returns_total;
   int requests_without_credit;
@@ -278,6 +295,7 @@ package asu_tb_env;
     next_tag = 16'd0;
     request_credits = 0;
     first_credit_seen = 1'b0;
+    first_request_sent = 1'b0;
     return_credits_owed = 0;
     expected_credit_enable = 1'b1;
     expected_illegal_count = 16'd0;
@@ -516,6 +534,7 @@ package asu_tb_env;
     end
     request_credits = 0;
     first_credit_seen = 1'b0;
+    first_request_sent = 1'b0;
     return_credits_owed = 0;
     expected_credit_enable = 1'b1;
     expected_illegal_count = 16'd0;

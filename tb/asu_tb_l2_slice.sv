@@ -74,7 +74,7 @@ module asu_tb_l2_slice
 
   always @(posedge clk) begin
     index = int'(slice);
-    if (core_reset_active && (cycle > core_reset_cycle + 6) && (rd_req_valid || wr_valid)) begin
+    if (reset_reached_outputs() && (rd_req_valid || wr_valid)) begin
       fail($sformatf("slice %0d L2 request valid while rst_n holds the unit in reset", index));
     end
     if (!link_rst_n) begin

@@ -57,7 +57,7 @@ module asu_tb_xbar
       // Take returns first, then credits
       if (rsp_valid) begin
         if (core_reset_active) begin
-          if (cycle > core_reset_cycle + 6) begin
+          if (reset_reached_outputs()) begin
             fail("return sent while rst_n holds the unit in reset");
           end
         end else begin
@@ -71,7 +71,7 @@ module asu_tb_xbar
       end
       if (req_credit) begin
         if (core_reset_active) begin
-          if (cycle > core_reset_cycle + 6) begin
+          if (reset_reached_outputs()) begin
             fail("request credit pulsed while rst_n holds the unit in reset");
           end
         end else begin
@@ -128,6 +128,10 @@ module asu_tb_xbar
         end else begin
           request_credits--;
           accept_request(request, tag);
+          if (!first_request_sent) begin
+            first_request_sent = 1'b1;
+            first_request_cycle = cycle;
+          end
         end
         req_valid <= 1'b1;
         req_data <= request.data;

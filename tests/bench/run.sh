@@ -17,6 +17,7 @@ runs=(
   "+test=reset_core"
   "+test=reset_ahb"
   "+test=reset_both"
+  "+test=reset_limits +seed=3"
   "+test=random +seed=1"
   "+test=random +seed=2"
 )
