@@ -1871,15 +1871,20 @@ module asu_tb;
     endcase
   endfunction
 
+  // Submit a clk-domain access of the given kind
+  function automatic int submit_core_access(input int kind, input logic [31:0] value, input int reset_offset);
+    case (kind)
+      0: return u_ahb.submit(1'b1, REG_CONTROL, 3'd2, value, reset_offset);
+      1: return u_ahb.submit(1'b0, REG_ILLEGAL_OPCODE_COUNT, 3'd2, 32'd0, reset_offset);
+      2: return u_ahb.submit(1'b1, REG_ILLEGAL_OPCODE_COUNT, 3'd2, value, reset_offset);
+      default: return u_ahb.submit(1'b0, REG_STATUS, 3'd2, 32'd0, reset_offset);
+    endcase
+  endfunction
+
   // Start a clk-domain access and return once it is in its wait states
   task automatic start_core_access(input int kind, input logic [31:0] value, output int id);
     int waited;
-    case (kind)
-      0: id = u_ahb.submit(1'b1, REG_CONTROL, 3'd2, value, 0);
-      1: id = u_ahb.submit(1'b0, REG_ILLEGAL_OPCODE_COUNT, 3'd2, 32'd0, 0);
-      2: id = u_ahb.submit(1'b1, REG_ILLEGAL_OPCODE_COUNT, 3'd2, value, 0);
-      default: id = u_ahb.submit(1'b0, REG_STATUS, 3'd2, 32'd0, 0);
-    endcase
+    id = submit_core_access(kind, value, 0);
     waited = 0;
     while (!((u_ahb.active_id == id) && u_ahb.in_wait_state()) && (waited < 200)) begin
       @(posedge clk);
@@ -1992,6 +1997,56 @@ module asu_tb;
     check_registers("counters loaded");
   endtask
 
+  // Submit the first access after hresetn
+  function automatic int submit_first_access(input int kind);
+    case (kind)
+      0: return u_ahb.submit(1'b0, REG_ID, 3'd2, 32'd0, 0);
+      1: return u_ahb.submit(1'b0, REG_CONTROL, 3'd2, 32'd0, 0);
+      2: return u_ahb.submit(1'b0, REG_REQ_CREDIT_ERRORS, 3'd2, 32'd0, 0);
+      3: return u_ahb.submit(1'b0, REG_RSP_CREDIT_ERRORS, 3'd2, 32'd0, 0);
+      default: return u_ahb.submit(1'b1, REG_RSP_CREDIT_ERRORS, 3'd2, random32(), 0);
+    endcase
+  endfunction
+
+  // Return what the first access after hresetn must read
+  function automatic logic [31:0] first_access_expected(input int kind);
+    case (kind)
+      0: return ID_VALUE;
+      1: return {31'd0, expected_credit_enable};
+      2: return {16'd0, expected_request_credit_errors};
+      3: return {16'd0, expected_return_credit_errors};
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // Expect the value read back after a cut access
+  function automatic void follow_read_back(input int kind, input logic [31:0] value);
+    if (kind == 0) begin
+      expected_credit_enable = value[0];
+    end else begin
+      expected_illegal_count = value[15:0];
+    end
+  endfunction
+
+  // Start a reset test on its own address range, once the crossbar holds a credit
+  task automatic start_reset_test(input logic [32:0] base);
+    exact_reset_edges = 1'b1;
+    traffic_base = base;
+    hot_base = base + 33'h0_0001_0000;
+    wait_first_credit(200);
+  endtask
+
+  // Run random traffic, then start a clk-domain access under it
+  task automatic start_traffic_round(input int round, input int wait_max, output int kind, output int id);
+    random_links(5, round % 2 == 1);
+    traffic_on = 1'b1;
+    wait_cycles(random_range(80, 300));
+    kind = round % 4;
+    wait_for_traffic();
+    start_core_access(kind, random32() & 32'd1, id);
+    wait_cycles(random_range(0, wait_max));
+  endtask
+
   // rst_n alone at its minimum length in mid-traffic, from random start states
   task automatic test_reset_core_traffic();
     string what;
@@ -2000,23 +2055,12 @@ module asu_tb;
     logic [31:0] data;
     int response;
 
-    exact_reset_edges = 1'b1;
-    traffic_base = 33'h0_00A0_0000;
-    hot_base = 33'h0_00A1_0000;
-    wait_first_credit(200);
+    start_reset_test(33'h0_00A0_0000);
     for (int round = 0; round < 4; round++) begin
       what = $sformatf("reset_core_traffic round %0d", round);
 
-      // Build a random start state under traffic
-      random_links(5, round % 2 == 1);
-      traffic_on = 1'b1;
-      wait_cycles(random_range(80, 300));
-
       // Reset under a clk-domain access in its wait states, and read ID and a counter while rst_n is low
-      kind = round % 4;
-      wait_for_traffic();
-      start_core_access(kind, random32() & 32'd1, id);
-      wait_cycles(random_range(0, 5));
+      start_traffic_round(round, 5, kind, id);
       fork
         core_reset(CORE_RESET_MIN, random_range(-8, 8), random_range(-8, 8));
         begin
@@ -2068,10 +2112,7 @@ module asu_tb;
     int response;
     int first_response;
 
-    exact_reset_edges = 1'b1;
-    traffic_base = 33'h0_00C0_0000;
-    hot_base = 33'h0_00C1_0000;
-    wait_first_credit(200);
+    start_reset_test(33'h0_00C0_0000);
     load_counters(random_range(1, 9), random_range(1, 3), random_range(1, 5));
     $display("[%0d] reset_ahb_traffic: counters loaded to %0d, %0d and %0d", cycle, expected_illegal_count,
              expected_request_credit_errors, expected_return_credit_errors);
@@ -2105,13 +2146,7 @@ module asu_tb;
       returns_before = returns_total;
       credits_before = request_credits_total;
       first_kind = (2 * round + 1) % 5;
-      case (first_kind)
-        0: id_first = u_ahb.submit(1'b0, REG_ID, 3'd2, 32'd0, 0);
-        1: id_first = u_ahb.submit(1'b0, REG_CONTROL, 3'd2, 32'd0, 0);
-        2: id_first = u_ahb.submit(1'b0, REG_REQ_CREDIT_ERRORS, 3'd2, 32'd0, 0);
-        3: id_first = u_ahb.submit(1'b0, REG_RSP_CREDIT_ERRORS, 3'd2, 32'd0, 0);
-        default: id_first = u_ahb.submit(1'b1, REG_RSP_CREDIT_ERRORS, 3'd2, random32(), 0);
-      endcase
+      id_first = submit_first_access(first_kind);
       wait (hresetn);
       check_in_flight(what);
 
@@ -2128,13 +2163,7 @@ module asu_tb;
       u_ahb.wait_result(id, data, response);
       u_ahb.wait_result(id_first, first_data, first_response);
       check_first_cycle(id_first, $sformatf("%s first access", what));
-      case (first_kind)
-        0: expected = ID_VALUE;
-        1: expected = {31'd0, expected_credit_enable};
-        2: expected = {16'd0, expected_request_credit_errors};
-        3: expected = {16'd0, expected_return_credit_errors};
-        default: expected = 32'd0;
-      endcase
+      expected = first_access_expected(first_kind);
       if (first_response != RESP_OKAY) begin
         fail($sformatf("%s: first access after hresetn answered %s", what, response_name(first_response)));
       end else if ((first_kind >= 2) && (first_kind <= 3) && (first_data != expected)) begin
@@ -2158,11 +2187,7 @@ module asu_tb;
         if ((kind == 0) && (first_kind == 1) && (first_data != final_data)) begin
           fail($sformatf("%s: CONTROL read %h in the first cycle and %h after", what, first_data, final_data));
         end
-        if (kind == 0) begin
-          expected_credit_enable = final_data[0];
-        end else begin
-          expected_illegal_count = final_data[15:0];
-        end
+        follow_read_back(kind, final_data);
       end
       $display("[%0d] %s: %s cut by %0d hclk cycles of hresetn, %s in the first cycle after it %s", cycle, what,
                access_name(kind), length, first_access_name(first_kind), response_name(first_response));
@@ -2184,19 +2209,10 @@ module asu_tb;
     logic [31:0] data;
     int response;
 
-    exact_reset_edges = 1'b1;
-    traffic_base = 33'h0_00E0_0000;
-    hot_base = 33'h0_00E1_0000;
-    wait_first_credit(200);
+    start_reset_test(33'h0_00E0_0000);
     for (int round = 0; round < 4; round++) begin
       what = $sformatf("reset_both_traffic round %0d", round);
-      random_links(5, round % 2 == 1);
-      traffic_on = 1'b1;
-      wait_cycles(random_range(80, 300));
-      kind = round % 4;
-      wait_for_traffic();
-      start_core_access(kind, random32() & 32'd1, id);
-      wait_cycles(random_range(0, 4));
+      start_traffic_round(round, 4, kind, id);
 
       // hresetn leads rst_n by up to 2 hclk cycles or follows it by up to 6, so either can be released first
       lead = (round % 2 == 0) ? random_range(-2, 0) : random_range(1, 6);
@@ -2282,6 +2298,47 @@ module asu_tb;
     end
   endfunction
 
+  // Set moderate random stalls for a sweep and measure the handshake to sweep over
+  task automatic start_sweep(input logic [32:0] base, output int alone, output int behind);
+    set_l2_all(READY_RANDOM, READY_RANDOM, READY_ALWAYS, 2, 10);
+    ready_percent = 85;
+    return_grant_policy = GRANT_RANDOM;
+    return_grant_percent = 70;
+    set_traffic(10, 0, 50, 256);
+    start_reset_test(base);
+    measure_handshake(alone, behind);
+  endtask
+
+  // Build a random start state and run traffic on it for a random time
+  task automatic start_sweep_step(input int wait_min, input int wait_max, output logic control,
+                                  output logic [15:0] illegal);
+    random_start_state(control, illegal);
+    traffic_on = 1'b1;
+    wait_cycles(random_range(wait_min, wait_max));
+  endtask
+
+  // Count a swept access as cut or completed, and return 0 for any other response
+  function automatic logic count_sweep_response(input int response, input int cut_response, inout int cut,
+                                                inout int completed);
+    if (response == cut_response) begin
+      cut++;
+      return 1'b1;
+    end
+    if (response == RESP_OKAY) begin
+      completed++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Check registers, first request and credits after rst_n
+  task automatic check_core_reset_state(input string what);
+    poll_after_reset(REG_CONTROL, 32'd1, {what, " CONTROL"});
+    expect_read(REG_ILLEGAL_OPCODE_COUNT, 32'd0, 32'hFFFFFFFF, {what, " ILLEGAL_OPCODE_COUNT"});
+    check_first_request(what);
+    check_credit_behaviour(1'b1, what);
+  endtask
+
   // rst_n alone at its minimum length in each clk cycle of one register handshake, from random start states
   task automatic test_reset_core_sweep();
     int alone;
@@ -2296,16 +2353,7 @@ module asu_tb;
     int response;
     string what;
 
-    exact_reset_edges = 1'b1;
-    set_l2_all(READY_RANDOM, READY_RANDOM, READY_ALWAYS, 2, 10);
-    ready_percent = 85;
-    return_grant_policy = GRANT_RANDOM;
-    return_grant_percent = 70;
-    set_traffic(10, 0, 50, 256);
-    traffic_base = 33'h0_00D0_0000;
-    hot_base = 33'h0_00D1_0000;
-    wait_first_credit(200);
-    measure_handshake(alone, behind);
+    start_sweep(33'h0_00D0_0000, alone, behind);
     window = 3 * (alone + behind + 2);
     $display("[%0d] reset_core_sweep: a clk-domain read takes %0d hclk cycles alone and %0d behind another, sweeping rst_n over %0d clk cycles",
              cycle, alone, behind, window);
@@ -2315,16 +2363,10 @@ module asu_tb;
       completed[kind] = 0;
       for (int offset = 0; offset < window; offset++) begin
         what = $sformatf("reset_core_sweep %s offset %0d", access_name(kind), offset);
-        random_start_state(control, illegal);
-        traffic_on = 1'b1;
-        wait_cycles(random_range(5, 30));
+        start_sweep_step(5, 30, control, illegal);
 
         // CONTROL is written to 0, which the reset must undo whatever the write reached
-        if (kind == 0) begin
-          id = u_ahb.submit(1'b1, REG_CONTROL, 3'd2, 32'd0, 0);
-        end else begin
-          id = u_ahb.submit(1'b0, REG_ILLEGAL_OPCODE_COUNT, 3'd2, 32'd0, 0);
-        end
+        id = submit_core_access(kind, 32'd0, 0);
         while (u_ahb.result_start[id] < 0) begin
           @(posedge clk);
         end
@@ -2332,11 +2374,7 @@ module asu_tb;
         core_reset(CORE_RESET_MIN, random_range(-8, 8), random_range(-8, 8));
         queue_first_request(33'h0_00D2_0000 + 33'(offset));
         u_ahb.wait_result(id, data, response);
-        if (response == RESP_ERROR) begin
-          cut[kind]++;
-        end else if (response == RESP_OKAY) begin
-          completed[kind]++;
-        end else begin
+        if (!count_sweep_response(response, RESP_ERROR, cut[kind], completed[kind])) begin
           fail($sformatf("%s: access %s with no hresetn", what, response_name(response)));
         end
         if ((kind == 1) && (response == RESP_OKAY) && (data != {16'd0, illegal})) begin
@@ -2344,10 +2382,7 @@ module asu_tb;
                          illegal));
         end
         $display("[%0d] %s: %s", cycle, what, response_name(response));
-        poll_after_reset(REG_CONTROL, 32'd1, {what, " CONTROL"});
-        expect_read(REG_ILLEGAL_OPCODE_COUNT, 32'd0, 32'hFFFFFFFF, {what, " ILLEGAL_OPCODE_COUNT"});
-        check_first_request(what);
-        check_credit_behaviour(1'b1, what);
+        check_core_reset_state(what);
       end
       check_sweep_span($sformatf("reset_core_sweep %s", access_name(kind)), cut[kind], completed[kind]);
     end
@@ -2377,16 +2412,7 @@ module asu_tb;
     int final_response;
     string what;
 
-    exact_reset_edges = 1'b1;
-    set_l2_all(READY_RANDOM, READY_RANDOM, READY_ALWAYS, 2, 10);
-    ready_percent = 85;
-    return_grant_policy = GRANT_RANDOM;
-    return_grant_percent = 70;
-    set_traffic(10, 0, 50, 256);
-    traffic_base = 33'h0_00F0_0000;
-    hot_base = 33'h0_00F1_0000;
-    wait_first_credit(200);
-    measure_handshake(alone, behind);
+    start_sweep(33'h0_00F0_0000, alone, behind);
     window = alone + behind + 2;
     $display("[%0d] reset_ahb_sweep: a clk-domain read takes %0d hclk cycles alone and %0d behind another, sweeping hresetn over %0d hclk cycles",
              cycle, alone, behind, window);
@@ -2396,9 +2422,7 @@ module asu_tb;
       completed[kind] = 0;
       for (int offset = 1; offset <= window; offset++) begin
         what = $sformatf("reset_ahb_sweep %s offset %0d", access_name(kind), offset);
-        random_start_state(control, illegal);
-        traffic_on = 1'b1;
-        wait_cycles(random_range(0, 20));
+        start_sweep_step(0, 20, control, illegal);
         address = (kind == 0) ? REG_CONTROL : REG_ILLEGAL_OPCODE_COUNT;
         old_value = (kind == 0) ? {31'd0, control} : {16'd0, illegal};
         new_value = (kind == 0) ? {31'd0, !control} : ((kind == 2) ? 32'd0 : old_value);
@@ -2408,11 +2432,7 @@ module asu_tb;
         wait (!hresetn);
         id_first = u_ahb.submit(1'b0, address, 3'd2, 32'd0, 0);
         u_ahb.wait_result(id, data, response);
-        if (response == RESP_ABORTED) begin
-          cut[kind]++;
-        end else if (response == RESP_OKAY) begin
-          completed[kind]++;
-        end else begin
+        if (!count_sweep_response(response, RESP_ABORTED, cut[kind], completed[kind])) begin
           fail($sformatf("%s: access answered ERROR with rst_n high", what));
         end
         if ((kind == 1) && (response == RESP_OKAY) && (data != old_value)) begin
@@ -2438,11 +2458,7 @@ module asu_tb;
             fail($sformatf("%s: write of %h answered OKAY but %h reads %h", what, new_value, address, final_data));
           end
         end
-        if (kind == 0) begin
-          expected_credit_enable = final_data[0];
-        end else begin
-          expected_illegal_count = final_data[15:0];
-        end
+        follow_read_back(kind, final_data);
         $display("[%0d] %s: %s, reads back %h", cycle, what, response_name(response), final_data);
 
         // The register not addressed is untouched
@@ -2476,16 +2492,7 @@ module asu_tb;
     int first_response;
     string what;
 
-    exact_reset_edges = 1'b1;
-    set_l2_all(READY_RANDOM, READY_RANDOM, READY_ALWAYS, 2, 10);
-    ready_percent = 85;
-    return_grant_policy = GRANT_RANDOM;
-    return_grant_percent = 70;
-    set_traffic(10, 0, 50, 256);
-    traffic_base = 33'h0_00F8_0000;
-    hot_base = 33'h0_00F9_0000;
-    wait_first_credit(200);
-    measure_handshake(alone, behind);
+    start_sweep(33'h0_00F8_0000, alone, behind);
     window = alone + behind + 2;
     $display("[%0d] reset_both_sweep: a clk-domain read takes %0d hclk cycles alone and %0d behind another, sweeping both resets over %0d hclk cycles",
              cycle, alone, behind, window);
@@ -2495,14 +2502,8 @@ module asu_tb;
       completed[kind] = 0;
       for (int offset = 1; offset <= window; offset++) begin
         what = $sformatf("reset_both_sweep %s offset %0d", access_name(kind), offset);
-        random_start_state(control, illegal);
-        traffic_on = 1'b1;
-        wait_cycles(random_range(0, 20));
-        if (kind == 0) begin
-          id = u_ahb.submit(1'b1, REG_CONTROL, 3'd2, 32'd0, offset);
-        end else begin
-          id = u_ahb.submit(1'b0, REG_ILLEGAL_OPCODE_COUNT, 3'd2, 32'd0, offset);
-        end
+        start_sweep_step(0, 20, control, illegal);
+        id = submit_core_access(kind, 32'd0, offset);
 
         // Drop rst_n in the clk cycle after hresetn, so that the read queued behind meets the core-in-reset flag
         wait (!hresetn);
@@ -2510,11 +2511,7 @@ module asu_tb;
         core_reset(CORE_RESET_MIN, random_range(-8, 8), random_range(-8, 8));
         queue_first_request(33'h0_00FA_0000 + 33'(offset));
         u_ahb.wait_result(id, data, response);
-        if (response == RESP_ABORTED) begin
-          cut[kind]++;
-        end else if (response == RESP_OKAY) begin
-          completed[kind]++;
-        end else begin
+        if (!count_sweep_response(response, RESP_ABORTED, cut[kind], completed[kind])) begin
           fail($sformatf("%s: access answered ERROR before either reset", what));
         end
         if ((kind == 1) && (response == RESP_OKAY) && (data != {16'd0, illegal})) begin
@@ -2530,10 +2527,7 @@ module asu_tb;
                  response_name(first_response));
 
         // After both, every register holds its reset value
-        poll_after_reset(REG_CONTROL, 32'd1, {what, " CONTROL"});
-        expect_read(REG_ILLEGAL_OPCODE_COUNT, 32'd0, 32'hFFFFFFFF, {what, " ILLEGAL_OPCODE_COUNT"});
-        check_first_request(what);
-        check_credit_behaviour(1'b1, what);
+        check_core_reset_state(what);
       end
       check_sweep_span($sformatf("reset_both_sweep %s", access_name(kind)), cut[kind], completed[kind]);
     end
