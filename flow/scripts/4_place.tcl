@@ -42,6 +42,20 @@ foreach band $register_bands {
     puts "place: band $name holds $members registers"
 }
 
+# Model the top's planned clock tree with ideal latencies. The tree clocks each partition ahead of the top's
+# registers by the partition's own insertion delay, which its timing views already carry. With ideal clocks
+# at zero, paths out of the partitions read that delay as 315 ps of extra clock-to-output, and repair
+# buffered them (52,466 placed cells on run r13c against 44,039 on the placed partition abstract).
+if {[dict get {asu_slice 0 asu_top 1} $level]} {
+    set clock_file $slice_views/asu_slice_slow_clock.txt
+    if {![file exists $clock_file] || ![regexp {insertion_mean_ps\s+([0-9.]+)} [exec cat $clock_file] -> insertion]} {
+        error "place: no insertion_mean_ps in $clock_file"
+    }
+    set_clock_latency $insertion [get_clocks clk]
+    set_clock_latency 0 [get_pins -of_objects [get_cells u_slice*] -filter "is_clock==1"]
+    puts [format "place: top registers clocked %.1f ps after the partitions' clock pins" $insertion]
+}
+
 # Spread the cells, timing- and routability-driven
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 puts "place: global placement done"

@@ -79,17 +79,59 @@ proc east_loops {flops count} {
     set bands [expr {2 * $count}]
     set chains {}
     for {set chain 0} {$chain < $count} {incr chain} {
-        set members {}
-        foreach band [list [expr {2 * $chain}] [expr {2 * $chain + 1}]] direction {-decreasing -increasing} {
-            set first [expr {$band * [llength $keyed] / $bands}]
-            set last [expr {($band + 1) * [llength $keyed] / $bands - 1}]
-            foreach entry [lsort -integer $direction -index 0 [lrange $keyed $first $last]] {
+        set first [expr {2 * $chain * [llength $keyed] / $bands}]
+        set last [expr {(2 * $chain + 2) * [llength $keyed] / $bands - 1}]
+        lappend chains [gate_loops [lmap entry [lrange $keyed $first $last] {lindex $entry 2}]]
+    }
+    return $chains
+}
+
+# Order a chain's flops clock gate by clock gate, each gate's flops west along the lower half of their rows
+# and back east along the upper half. A scan link between registers under different gates parts from the
+# other clock path near the root and takes hold buffers for the derate on both branches; ordered by gate, a
+# chain changes branch once for each gate that it holds.
+proc gate_loops {flops} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [clock_gate [[$flop findITerm CLK] getNet]] $flop
+    }
+    set members {}
+    foreach gate [lsort [dict keys $groups]] {
+        set keyed {}
+        foreach flop [dict get $groups $gate] {
+            lassign [$flop getLocation] x y
+            lappend keyed [list $x $y $flop]
+        }
+        set keyed [lsort -integer -index 1 $keyed]
+        set half [expr {[llength $keyed] / 2}]
+        foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] \
+                direction {-decreasing -increasing} {
+            foreach entry [lsort -integer $direction -index 0 $part] {
                 lappend members [lindex $entry 2]
             }
         }
-        lappend chains $members
     }
-    return $chains
+    return $members
+}
+
+# Return the name of the clock gate above a clock net, or an empty string for a free-running register
+proc clock_gate {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|ICG)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
 }
 
 # Drive scan output port $port from net $net
