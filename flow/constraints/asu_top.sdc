@@ -67,6 +67,20 @@ set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
+# Give the partition views' clock-to-output arcs 10% early in the flow. A view has one such table, the late
+# one, which the top derates for hold as well; flat timing of run r13c read the partition's own early path
+# 12 ps shorter, so hold repair through the partitions' outputs keeps that margin.
+if {$mode eq "flow"} {
+    set partition_views [get_lib_cells -quiet */asu_slice]
+    if {[llength $partition_views]} {
+        set_timing_derate -early -cell_delay 0.90 $partition_views
+    }
+}
+
+# Limit slew on every pin. The partition and memory views set no limit on their inputs, so repair left a
+# 1.5 ns slew at a partition pin at SS (run r13c, flat timing) that their single-value checks do not see.
+set_max_transition 320 [current_design]
+
 # Count port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
