@@ -17,21 +17,6 @@ if {[info exists ::env(OUTPUT)] && $::env(OUTPUT) ne ""} {
     set output $::env(OUTPUT)
 }
 
-# The top's ECO is not run in this pass: after the route stage's repair its misses (setup -135.5 ps at SS,
-# hold -35.9 ps at FF, run r12) lie on paths where repair cannot fix hold without breaking setup, and their
-# cause is the clock tree's SRAM taps and the floorplan, which an ECO on the routed database cannot move.
-# The stage then passes the routed database through and says so in its report.
-if {[dict get {asu_slice 0 asu_top 1} $level]} {
-    write_db $output
-    set channel [open $reports/eco.txt w]
-    puts $channel "# ECO not run for $level in this pass: the routed database is passed through unchanged"
-    puts $channel "cells_added 0"
-    puts $channel "detailed_route_violations not_run"
-    close $channel
-    puts "eco: not run for $level; wrote $output unchanged"
-    exit
-}
-
 # Extract the routed database in a child session and read its parasitics at both corners
 set spef_file $level_dir/6_eco_input.spef
 exec env INPUT=$::env(INPUT) SPEF=$spef_file openroad -no_init -no_splash -exit \
@@ -75,7 +60,15 @@ set straps_added [add_macro_straps $block $dense_strap_masters 1.35]
 puts "eco: $straps_added M5 straps added over [join $dense_strap_masters {, }]"
 
 global_route -start_incremental
-# The top's setup repair is bounded as in the route stage: its miss is in the clock tree and floorplan
+
+# Repair slew and capacitance at the top with the extracted wires. Run r13c left 512 pins over the 0.32 ns
+# limit on the scan enable and reset trees, whose placement-time buffering assumed shorter wires.
+if {[dict get {asu_slice 0 asu_top 1} $level]} {
+    repair_design -verbose
+    puts "eco: repair_design done"
+}
+
+# Bound the top's setup repair as in the route stage
 set setup_iterations [dict get {asu_slice {} asu_top {-max_iterations 100}} $level]
 if {[sta::worst_slack_scene slow max] < 0} {
     repair_timing -setup -repair_tns 100 {*}$setup_iterations -verbose

@@ -20,6 +20,19 @@ estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Estimate the top's wires with layer capacitances fitted to its extracted nets of 20 fF and more (run
+# r13c). With the platform's values, global routing read those nets 19% light on the detailed routes, and
+# M6, which carries 57% of their length, 16% light; setup at SS was -7.0 ps there and -135.9 ps extracted.
+if {[dict get {asu_slice 0 asu_top 1} $level]} {
+    # Keep the platform's resistances, because set_layer_rc sets both
+    foreach {layer resistance capacitance} {
+        M2 0.0462311 0.157 M3 0.0363251 0.158 M4 0.0203083 0.190
+        M5 0.0193005 0.157 M6 0.0118619 0.210 M7 0.0125311 0.107
+    } {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+}
+
 # Routing layers of the level. M1 carries only cell pins and rails, and M8 and M9 only power.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
