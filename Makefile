@@ -335,3 +335,6 @@ clean:
 
 # Hand-off views of both levels
 include flow/make/handoff.mk
+
+# Drop map picture of the top from a sign-off run
+include flow/make/drop_map.mk
