@@ -201,6 +201,72 @@ design plan.
      - ``+test=reset_core``, ``+test=reset_both`` (both release orders)
 
 
+Closure findings
+================
+
+These faults were found in the top's first full sign-off run (r13c) and in
+the runs that followed it. The run record ``runs/r14_top_closure.rst`` gives
+the tool's lines and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - C1
+     - Global routing read the top's nets of 20 fF and more 19% lighter
+       than extraction, mostly on M6, so setup passed at -7.0 ps there and
+       failed by 135.9 ps extracted.
+     - The route stage estimates the top's wires with per-layer
+       capacitances fitted to r13c's extracted nets.
+     - Fit on run r13c; run r14a route stage (-176.8 ps at SS after
+       repair, open)
+   * - C2
+     - The top's ECO stage was a pass-through.
+     - It extracts, repairs slew, setup and hold, and routes again.
+     - Trial r14t2 (one round does not converge: -38.5 ps, -15.6 ps)
+   * - C3
+     - Crossbar port misses were read as a late north band.
+     - Measured at the mean clock arrival (+1.1 ps inputs, -15.2 ps
+       outputs at SS); the misses are data-path and derate margins, left
+       to the ECO.
+     - Run r13c, own measurement
+   * - C4
+     - Flat timing counted the partitions' registers into the port
+       reference mean (18.7 ps of hold at FF).
+     - Flat timing counts the top's registers, as sign-off does.
+     - Run r13c, own flat timing (-5.5 ps, equal to sign-off)
+   * - C5
+     - Partition views set no slew limit and one late clock-to-output
+       table, which hid a 1.49 ns slew and 12.2 ps of hold.
+     - A 320 ps slew limit on every pin, and a 10% early derate of the
+       views' arcs in the flow.
+     - Run r13c flat timing; run r14a route stage (297 slew nets repaired)
+   * - C6
+     - The top's M7 straps missed the partitions' and op tables' pin
+       centres, where sign-off draws their current (3.37% and 3.59%).
+     - An M7 pair on each centre line, wider M8 and M9 (design plan, Top
+       power grid).
+     - Estimate 1.41% and 1.42%; run r14a's detailed routing left 93,245
+       markers over the partitions (open)
+   * - C7
+     - Placement timed the partitions with ideal clocks at zero and
+       buffered their outputs; scan links crossed clock gates.
+     - Ideal latency of the partition insertion at placement; chains
+       ordered by clock gate.
+     - Trial r14t1 and run r14a (43,498 cells after the tree against
+       57,923)
+   * - C8
+     - Synthesis merged equal flops and widened memories, so sign-off's
+       RTL comparison paired 107 of 3,737 registers.
+     - The top maps memories word by word and keeps its flops.
+     - Run r14a: rtl, structure and crossings pass on its route-stage
+       database
+
+
 Runs
 ====
 
@@ -217,47 +283,58 @@ status names the last run that was read.
      - Status
    * - ``+test=workload``
      - Sustained workload, ``cycles_per_atomic``, activity for power
-     - passes (``make test``, run r13)
+     - passes (``make test``, run r14)
    * - ``+test=opcodes``
      - Every opcode and lane pattern, FADD special cases, CAS masks,
        illegal and empty masks
-     - passes (``make test``, run r13)
+     - passes (``make test``, run r14)
    * - ``+test=ordering``
      - Same-line and same-index streams, 8 KB stride, hot line,
        ``commit_loop_cycles`` with a backlogged splitter
-     - passes (``make test``, run r13)
+     - passes (``make test``, run r14)
    * - ``+test=credits``
      - Return credits withheld, credit errors on both links,
        CREDIT_ENABLE
-     - passes (``make test``, run r13)
+     - passes (``make test``, run r14)
    * - ``+test=l2_stall``
      - L2 readies held low for long spells
-     - passes (``make test``, run r13)
+     - passes (``make test``, run r14)
    * - ``+test=ahb``
      - Register map, ERROR cases, wait states, counters, CONTROL against
        traffic
-     - passes (``make test``, run r13)
+     - passes (``make test``, run r14)
    * - ``+test=reset_core``
-     - ``rst_n`` alone at 16 cycles in mid-traffic and in each cycle of a
-       crossing, access in the first cycle after, both release orders
-     - passes (``make test``, run r13)
+     - ``rst_n`` alone at 16 cycles in mid-traffic, a counter read during
+       ``rst_n``
+     - passes (``make test``, run r14)
    * - ``+test=reset_ahb``
-     - ``hresetn`` alone at one cycle, in each cycle of a crossing, access
+     - ``hresetn`` alone at one cycle at handshake offsets 1 to 10, access
        in the first cycle after
-     - passes (``make test``, run r13)
+     - passes (``make test``, run r14)
    * - ``+test=reset_both``
-     - Both resets together at their minimum lengths from a random start
-     - passes (``make test``, run r13)
+     - Both resets together (``hresetn`` 1 to 3 cycles) from a random
+       start, ``rst_n`` swept over a crossing, both release orders
+     - passes (``make test``, run r14)
+   * - ``+test=reset_limits +seed=3``
+     - Six tests from seeded random start states, each reset at its
+       minimum length: ``rst_n`` alone and ``hresetn`` alone in
+       mid-traffic with an access in its wait states, both together with
+       either released first, and each reset and both swept over every
+       cycle of a register handshake (42 clk or 14 hclk cycles), with the
+       first crossbar request and the first AHB-Lite access after each
+       reset checked. An AHB-Lite monitor on every run checks ERROR while
+       the core is in reset, zero-wait ID reads and the 16-cycle wait limit
+     - passes (``make test``, run r14)
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random traffic, stalls and register accesses
-     - passes (``make test``, run r13)
+     - passes (``make test``, run r14)
    * - Flow runs
      - Synthesis and placement of both levels, top global route, clock
        tree and hold repair, IR analysis, ``ALU_LANES`` elaboration check,
        ``make model``
      - Synthesis, placement, clock tree, hold repair and routing: runs r01
        to r13 in ``runs/``; IR analysis: the partition by sign-off (run
-       r11b), the top not yet run; ``ALU_LANES`` = 3: ``tests/alu/run.sh``
+       r11b), the top by sign-off (run r13c, 3.37% and 3.59%); ``ALU_LANES`` = 3: ``tests/alu/run.sh``
        elaborates ``asu_alu`` with it and sees it refused (run r13);
        ``make model``: all 10 checks pass, 5 of them by finding the
        counterexample that the old rule must give (run r13, 6.5 minutes)

@@ -44,6 +44,13 @@ r13b   asu_top     00ebd08       route (GR)   -53.7    -8.54   -6.6   0         
 r13c   asu_top     00ebd08       clock tree   -89.7    -8.73   +1.4   --        --   8,213   r13_rebuild_top_clock_route.rst
 r13c   asu_top     00ebd08       route (GR)   -7.0     -0.01   +5.0   0         --   --      r13_rebuild_top_clock_route.rst
 r13c   asu_top     00ebd08       route, final -135.9   -0.72   -5.5   0         0    8,290   r13_rebuild_top_clock_route.rst
+r14t1  asu_top     00ebd08       placement    -198.4   -10.54  --     --        --   6,483   r14_top_closure.rst
+r14t1  asu_top     00ebd08       clock tree   -2.6     -0.01   -2.0   --        --   6,901   r14_top_closure.rst
+r14t2  asu_top     00ebd08       ECO (r13c)   -38.5    -1.35   -15.6  0         0    --      r14_top_closure.rst
+r14a   asu_top     00ebd08       placement    -166.9   -5.50   --     --        --   5,802   r14_top_closure.rst
+r14a   asu_top     00ebd08       clock tree   -4.2     -0.02   -0.9   --        --   6,197   r14_top_closure.rst
+r14a   asu_top     00ebd08       route (GR)   -176.8   -4.25   +5.1   0         --   --      r14_top_closure.rst
+r14a   asu_top     00ebd08       route (DR)   --       --      --     --        93k  --      r14_top_closure.rst
 =====  ==========  ============  ===========  =======  ======  =====  ========  ===  ======  ===========================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and
@@ -78,3 +85,14 @@ Row r13c is the ``make`` build of the top on the final partition views; its
 final row is sign-off's (extracted), with the finish stage run again outside
 ``make`` after a netlist naming fix (see the record). ``asu_top_final.png``
 is the routed top of r13c.
+
+Runs r14t1 and r14t2 are trials outside ``make`` on copies of the flow
+scripts: r14t1 placement and clock tree of the new placement scripts on
+r13c's grid database, r14t2 the new ECO stage on r13c's routed database (its
+row is extracted, after one round). Row r14a is the ``make`` build of the
+top from synthesis with every change of run r14; its detailed routing was
+stopped in its second pass (93,245 markers after the first), so it has no
+final row. ``asu_top_ir_r13.png`` is sign-off's drop map of r13c and
+``asu_top_ir_r14_trial.png`` the estimate on r13c's database with the grid
+of r14a; both are drawn by ``flow/scripts/drop_map.py`` (``make
+top-drop-map``; the trial's from the estimate's own voltage files).

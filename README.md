@@ -7,33 +7,34 @@ slice that owns it, and returns the old values once every sector has been writte
 as a top level, `asu_top`, with four copies of one hardened partition, `asu_slice`, and 18 SRAM macros, on the
 yield-approved cell list that a script derives from the installed Liberty.
 
-![asu_top placed (run r13c), cell density with the four partitions along the south edge](runs/asu_top_place.png)
+![asu_top placed (run r14a), cell density with the four partitions along the south edge](runs/asu_top_place.png)
 
 ![asu_slice, routed and signed off](runs/asu_slice_final.png)
 
 ![asu_top routed (run r13c), not signed off](runs/asu_top_final.png)
 
-**Status: the partition is signed off; the top is not.** RTL freeze is declared at commit 00ebd08: both levels are
-built from the RTL of that commit (the partition's sources have not changed since 2ea46e8). The partition
-`asu_slice` is built through `make` to GDS, with an ECO stage that repairs hold and doubles the power straps over
-the lock-table macro, and its full `signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (run r11b, figures
-in `runs/signoff.csv`; the rebuild of run r13 from an empty build folder gave the same figures and SIGNOFF PASS
-again). The top `asu_top` was rebuilt in run r13 with a repeater chain and a trimmed lead on each SRAM clock feed,
-its mask flops in the north bands, resistance-aware global routing and a partition abstract whose signal pins are
-cut out of its obstructions. It routed with 0 markers (run r12's routing had not converged) and has its GDS and a
-full `signoff run signoff/asu_top.toml`, which gives **SIGNOFF FAIL**: with extracted parasitics setup misses by
-135.9 ps at SS (14 endpoints) and 50.7 ps at the crossbar return outputs, hold by 5.5 ps at FF (10 crossbar
-inputs), static IR drop is 3.37% (VDD) and 3.59% (VSS) against 2.5%, 512 pins break the slew limit, the RTL
-comparison, the top's [[allow]] and [[crossing]] entries are open, and the run's other failures were pending rows
-that it found passing (now removed). Every open item stands with its figure in `signoff/pending`; run r13 has the
-details. The table
-below gives each target against its measured figure and the run that gave it; `runs/README.rst` has the table of
-runs.
+**Status: the partition is signed off; the top is not.** RTL freeze is declared at commit 00ebd08, and both levels
+are built from the RTL of that commit. The partition `asu_slice` is built through `make` to GDS, and its full
+`signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (run r11b, figures in `runs/signoff.csv`; run r13
+rebuilt it from an empty build folder with the same figures). The top's last full `signoff run
+signoff/asu_top.toml` is that of run r13c and gives **SIGNOFF FAIL**: setup -135.9 ps at SS and hold -5.5 ps at
+FF extracted, static IR drop 3.37% (VDD) and 3.59% (VSS) against 2.5%, and 512 pins over the slew limit. Run r14
+changed the top's flow at each of those causes (run record `runs/r14_top_closure.rst`): synthesis keeps every
+register, so that sign-off's RTL comparison pairs them, and the configuration lists the constant and unread
+ports and the crossings (rtl, structure and crossings pass on run r14a's route-stage database); placement models
+the planned clock tree and scan chains follow clock gates (43,498 cells after the tree against 57,923); every pin
+has a slew limit; global routing uses layer capacitances fitted to extraction; the ECO stage runs at the top;
+and a new grid brings each rail to the partitions' pin centres (1.41% and 1.42% estimated on r13c's database).
+Run r14a, the `make` build with all of these, reached -176.8 ps at SS after the route stage's repair, and its
+detailed routing left 93,245 markers after the first pass, over the partitions, where the new grid's shapes
+are the first suspect; it was stopped there. Every open item stands with its figure in `signoff/pending`. The
+table below gives each target against its measured figure and the run that gave it; `runs/README.rst` has the
+table of runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +20.0 ps (sign-off); top: -135.9 ps (sign-off, extracted; -7.0 ps after global-route repair) (missed) | r11b, r13c |
-| Hold at FF | 0 ps | partition +4.0 ps (sign-off, after the ECO; -3.4 ps before it); top -5.5 ps (sign-off; flat timing -24.2 ps) (missed) | r11b, r13c |
+| Hold at FF | 0 ps | partition +4.0 ps (sign-off, after the ECO; -3.4 ps before it); top -5.5 ps (sign-off and flat timing) (missed) | r11b, r13c |
 | SRAM clock lead (R19) | 25 ps | partition 27.9 ps or more at FF; top 25.0 ps or more at FF, extracted (own layout reports; 247 ps early in run r12 before the feed chains) | r11b, r13c |
 | Clock skew at partition port registers | 55.6 ps | sign-off clocks PASS | r11b |
 | Setup / hold uncertainty | 30 / 8 ps | in both SDCs, checked by sign-off (sdc PASS) | r05, r07 |
@@ -50,7 +51,7 @@ runs.
 | Static IR drop, top | 2.5% | 3.37% VDD, 3.59% VSS, worst inside partitions 2 and 3 (sign-off) (missed) | r13c |
 | Coverage | 90% of lines and branches | sign-off coverage PASS (100% and 100% in run r07) | r11b |
 | Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,113 final | r07, r11b |
-| Top own size | about 16,000 cells | 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final | r13c |
+| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed | r13c, r14a |
 | Top global route overflow (R8) | none | 0 tracks (3,986 before the fixes of r12) | r12, r13 |
 
 ## What you need
@@ -63,7 +64,7 @@ needs Debian's `rumur`. `.ci/run` installs the Debian packages it uses.
 ## How to build and test
 
 The test command is `make test`. It runs the cell-list test (which must refuse the bad inputs in `tests/cases/`),
-the power-sources check test, the ALU unit test and the self-checking top-level bench (11 runs, about 9 s once
+the power-sources check test, the ALU unit test and the self-checking top-level bench (12 runs, about 7 s once
 built).
 
 | Command | What it does |
@@ -74,7 +75,9 @@ built).
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `make model` | the Murphi models (about 13 minutes, outside CI) |
 | `make slice`, `make top` | a level through clock tree, routing, hold ECO and finish to GDS |
-| `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make views` | the partition's views that the top reads, and the top's |
+| `make handoff` | the hand-off package of both levels in `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, cell list and report) |
+| `make top-drop-map IR_RUN=... RUN=...` | the top's static IR drop map from a sign-off run folder |
 | `make own-checks` | the project's own checks on the final databases |
 | `make signoff` | every level to GDS, the views, `signoff run` on both levels and the own checks; fails at the end if any failed |
 
@@ -90,9 +93,9 @@ final databases `tests/scan/run.sh` (a pattern flushed through every chain of bo
 instances and SLVT share), `flow/scripts/layout_report.tcl` (utilization, channels, skew, insertion delay, SRAM
 clock leads) `flow/scripts/flat_timing.tcl` (flat timing across the hierarchy in sta) and `flow/scripts/power_sources.sh check`
 (the committed bump feed points of the top, `signoff/asu_top.power.toml`, against its grid). `make own-checks` runs
-them. On the final databases of run r13 (run directly) every one passed but flat timing, which misses setup by
-135.9 ps at SS and hold by 24.2 ps at FF and stands open in `signoff/pending` (the power-sources check passes:
-1,120 feed points match the grid).
+them. On the final databases of run r13 (run directly) every one passed but flat timing. Flat timing now counts
+the port budgets over the top's registers, as sign-off does, and on r13c it reads setup -135.9 ps at SS and hold
+-5.5 ps at FF, as sign-off does; it stands open in `signoff/pending`.
 
 ## Documents
 
