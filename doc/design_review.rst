@@ -250,8 +250,8 @@ the tool's lines and the figures before and after.
        centres, where sign-off draws their current (3.37% and 3.59%).
      - An M7 pair on each centre line, wider M8 and M9 (design plan, Top
        power grid).
-     - Estimate 1.41% and 1.42%; run r14a's detailed routing left 93,245
-       markers over the partitions (open)
+     - Estimate 1.41% and 1.42% on r13c's database; run r14a, built with
+       it, stopped in detailed routing (open)
    * - C7
      - Placement timed the partitions with ideal clocks at zero and
        buffered their outputs; scan links crossed clock gates.

@@ -189,9 +189,18 @@ estimate itself, which now reads long nets heavier, and part is this
 centre; the two were not separated in this session.
 
 Detailed routing's first pass left 93,245 markers (r13c: 15,568). The count
-rose in four steps of about 20,000 at 20%, 50%, 70% and 100% of the pass,
-once per partition, so the new grid's shapes over the partitions are the
-first suspect. The router's memory reached 42 GB of the machine's 47 GB in
-the second pass, and the run was stopped there, with no marker report
-written. The ECO, finish and sign-off of r14a were therefore not run, and
+rose in four steps of about 20,000 at 20%, 50%, 70% and 100% of the pass;
+these are the router's worker batches, each of which sweeps the whole die,
+not the partitions. The router's memory reached 42 GB of the machine's 47 GB
+in the second pass, and the run was stopped there, with no marker report
+written. The new grid was checked against the technology LEF's width,
+spacing and cut-pitch rules shape by shape (no shape breaks them), and a
+detailed route of a window at the die's centre (x 380 to 500 um, y 78 to
+170 um, 14,674 nets) from r14a's global route gave 3,702 markers with the new
+grid and 3,480 with the old one at 20% of the first pass, mostly shorts and
+end-of-line spacing on M2 to M4. The grid therefore does not explain the
+rise. r14a's placement is denser at the die's centre than r13c's (see
+``asu_top_place.png``), where global routing also needed its extra
+iterations, and that is the next suspect; it was not settled in this
+session. The ECO, finish and sign-off of r14a were therefore not run, and
 the top's sign-off figures are still those of r13c.

@@ -26,8 +26,9 @@ the planned clock tree and scan chains follow clock gates (43,498 cells after th
 has a slew limit; global routing uses layer capacitances fitted to extraction; the ECO stage runs at the top;
 and a new grid brings each rail to the partitions' pin centres (1.41% and 1.42% estimated on r13c's database).
 Run r14a, the `make` build with all of these, reached -176.8 ps at SS after the route stage's repair, and its
-detailed routing left 93,245 markers after the first pass, over the partitions, where the new grid's shapes
-are the first suspect; it was stopped there. Every open item stands with its figure in `signoff/pending`. The
+detailed routing left 93,245 markers after the first pass (r13c: 15,568), mostly on M2 to M4; a window at the
+die's centre routed the same with the old and the new grid, so the denser centre of its placement is the next
+suspect. It was stopped there. Every open item stands with its figure in `signoff/pending`. The
 table below gives each target against its measured figure and the run that gave it; `runs/README.rst` has the
 table of runs.
 
