@@ -199,8 +199,21 @@ detailed route of a window at the die's centre (x 380 to 500 um, y 78 to
 170 um, 14,674 nets) from r14a's global route gave 3,702 markers with the new
 grid and 3,480 with the old one at 20% of the first pass, mostly shorts and
 end-of-line spacing on M2 to M4. The grid therefore does not explain the
-rise. r14a's placement is denser at the die's centre than r13c's (see
-``asu_top_place.png``), where global routing also needed its extra
-iterations, and that is the next suspect; it was not settled in this
-session. The ECO, finish and sign-off of r14a were therefore not run, and
+rise. r14a's placement is denser at the die's centre, where global routing also
+needed its extra iterations. Standard-cell area by window of the placed
+databases (own count, y 78 to 217 um, above the partitions):
+
+==========================  ===========  ===========
+Window                      r13c (um2)   r14a (um2)
+==========================  ===========  ===========
+Centre, x 380 to 520 um     2,701        3,442
+West, x 100 to 240 um       630          384
+Whole width                 7,195        5,183
+==========================  ===========  ===========
+
+With the partition outputs no longer timed 315 ps late, placement no longer
+spreads the crossbar logic towards the partitions, and two thirds of the
+top's cell area now sits in the centre window (r13c: 38%), around the op
+tables. That is the next suspect for the markers; a density limit or a
+partial blockage at the centre was not tried in this session. The ECO, finish and sign-off of r14a were therefore not run, and
 the top's sign-off figures are still those of r13c.
