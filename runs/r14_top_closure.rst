@@ -198,8 +198,15 @@ spacing and cut-pitch rules shape by shape (no shape breaks them), and a
 detailed route of a window at the die's centre (x 380 to 500 um, y 78 to
 170 um, 14,674 nets) from r14a's global route gave 3,702 markers with the new
 grid and 3,480 with the old one at 20% of the first pass, mostly shorts and
-end-of-line spacing on M2 to M4. The grid therefore does not explain the
-rise. r14a's placement is denser at the die's centre, where global routing also
+end-of-line spacing on M2 to M4; a window across the edges of u_slice0 and
+u_slice1 gave 49 and 43 after the first pass and 1 and 1 after the second.
+The grid therefore does not explain the rise. It does double the V7 cuts
+(1.01 million against 0.52 million in the router's region query) and
+quadruple the V8 cuts (2.98 million against 0.75 million), which may account
+for part of the router's memory. The platform's KLayout deck on the grid
+alone (M4 to M9) reports only its via-width class (a cut must match its
+upper metal's width) on both grids, 753 hits against 179, one for each
+array size. r14a's placement is denser at the die's centre, where global routing also
 needed its extra iterations. Standard-cell area by window of the placed
 databases (own count, y 78 to 217 um, above the partitions):
 
