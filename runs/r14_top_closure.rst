@@ -205,7 +205,7 @@ The grid therefore does not explain the rise. It does double the V7 cuts
 quadruple the V8 cuts (2.98 million against 0.75 million), which may account
 for part of the router's memory. The platform's KLayout deck on the grid
 alone (M4 to M9) reports only its via-width class (a cut must match its
-upper metal's width) on both grids, 753 hits against 179, one for each
+upper metal's width) on both grids, 753 hits against 179; the new grid has
 array size. r14a's placement is denser at the die's centre, where global routing also
 needed its extra iterations. Standard-cell area by window of the placed
 databases (own count, y 78 to 217 um, above the partitions):
