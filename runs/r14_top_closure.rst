@@ -206,7 +206,9 @@ quadruple the V8 cuts (2.98 million against 0.75 million), which may account
 for part of the router's memory. The platform's KLayout deck on the grid
 alone (M4 to M9) reports only its via-width class (a cut must match its
 upper metal's width) on both grids, 753 hits against 179; the new grid has
-seven V7 array sizes where the old one has one. r14a's placement is denser at the die's centre, where global routing also
+seven V7 array sizes where the old one has one.
+
+r14a's placement is denser at the die's centre, where global routing also
 needed its extra iterations. Standard-cell area by window of the placed
 databases (own count, y 78 to 217 um, above the partitions):
 
