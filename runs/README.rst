@@ -51,6 +51,7 @@ r14a   asu_top     00ebd08       placement    -166.9   -5.50   --     --        
 r14a   asu_top     00ebd08       clock tree   -4.2     -0.02   -0.9   --        --   6,197   r14_top_closure.rst
 r14a   asu_top     00ebd08       route (GR)   -176.8   -4.25   +5.1   0         --   --      r14_top_closure.rst
 r14a   asu_top     00ebd08       route (DR)   --       --      --     --        93k  --      r14_top_closure.rst
+r14t3  asu_top     00ebd08       placement    --       --      --     --        --   --      r14_top_closure.rst
 =====  ==========  ============  ===========  =======  ======  =====  ========  ===  ======  ===========================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and
@@ -89,7 +90,8 @@ is the routed top of r13c.
 Runs r14t1 and r14t2 are trials outside ``make`` on copies of the flow
 scripts: r14t1 placement and clock tree of the new placement scripts on
 r13c's grid database, r14t2 the new ECO stage on r13c's routed database (its
-row is extracted, after one round). Row r14a is the ``make`` build of the
+row is extracted, after one round), r14t3 r14a's placement with a partial
+blockage at the centre, which the placer did not converge on (GPL-0305). Row r14a is the ``make`` build of the
 top from synthesis with every change of run r14; its detailed routing was
 stopped in its second pass (93,245 markers after the first), so it has no
 final row. ``asu_top_ir_r13.png`` is sign-off's drop map of r13c and

@@ -224,5 +224,14 @@ With the partition outputs no longer timed 315 ps late, placement no longer
 spreads the crossbar logic towards the partitions, and two thirds of the
 top's cell area now sits in the centre window (r13c: 38%), around the op
 tables. That is the next suspect for the markers; a density limit or a
-partial blockage at the centre was not tried in this session. The ECO, finish and sign-off of r14a were therefore not run, and
+partial blockage at the centre is the next step. One trial (r14t3) put a
+partial placement blockage of 40% over the centre window (x 370 to 530 um,
+y 78 to 217 um) before global placement; the placer turned it into 546,519
+dummy instances and stopped:
+
+.. code-block:: text
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+A density limit of another form was not tried. The ECO, finish and sign-off of r14a were therefore not run, and
 the top's sign-off figures are still those of r13c.
