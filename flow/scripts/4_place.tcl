@@ -56,8 +56,17 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
     puts [format "place: top registers clocked %.1f ps after the partitions' clock pins" $insertion]
 }
 
-# Spread the cells, timing- and routability-driven
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+# Spread the cells, routability-driven, and at the partition timing-driven too. The top's logic fills about
+# 5% of its strip, and at a target of 0.60 its crossbar logic gathered round the op tables (run r14a: 45
+# bins of 10 um over 30% cell density, r13c 7), where detailed routing's first pass left 93,245 markers
+# (r13c 15,568). The top spreads to 0.25 without timing-driven rounds: at 0.25 and 0.30, their repair
+# stopped on a buffer of its own (RSZ-2008, wire step options empty), kept or virtual. Its repair below
+# then works on a spread placement (trial r15t2: -154.0 ps at SS after repair_timing, r14a -166.9 ps).
+set placement_options [dict get {
+    asu_slice {-timing_driven -density 0.60}
+    asu_top {-density 0.25}
+} $level]
+global_placement -routability_driven {*}$placement_options -pad_left 1 -pad_right 1
 puts "place: global placement done"
 
 # Stitch the scan chains by location

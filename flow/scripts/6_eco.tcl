@@ -68,10 +68,12 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
     puts "eco: repair_design done"
 }
 
-# Bound the top's setup repair as in the route stage
+# Bound the top's setup repair as in the route stage, and keep a margin there: the ECO's routing reworks
+# neighbouring wires across the die, and in trial r14t2 paths that had passed read down to -38.5 ps after it
+set setup_margin [dict get {asu_slice 0 asu_top 15} $level]
 set setup_iterations [dict get {asu_slice {} asu_top {-max_iterations 100}} $level]
-if {[sta::worst_slack_scene slow max] < 0} {
-    repair_timing -setup -repair_tns 100 {*}$setup_iterations -verbose
+if {[sta::worst_slack_scene slow max] < $setup_margin * 1e-12} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_iterations -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 
