@@ -205,8 +205,9 @@ Closure findings
 ================
 
 These faults were found in the top's first full sign-off run (r13c) and in
-the runs that followed it. The run record ``runs/r14_top_closure.rst`` gives
-the tool's lines and the figures before and after.
+the runs that followed it. The run records ``runs/r14_top_closure.rst`` and
+``runs/r15_top_spread.rst`` give the tool's lines and the figures before and
+after.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +266,17 @@ the tool's lines and the figures before and after.
      - The top maps memories word by word and keeps its flops.
      - Run r14a: rtl, structure and crossings pass on its route-stage
        database
+   * - C9
+     - With placement no longer pulled towards the partitions (C7), the
+       top's crossbar logic gathered round the op tables at a target
+       density of 0.60 (80% in the densest 10 um bin), and detailed routing
+       left 93,245 markers after its first pass.
+     - The top places at 0.25 without timing-driven rounds, whose repair
+       stopped at 0.25 and 0.30 (RSZ-2008).
+     - Run r15a: densest bin 32%, detailed routing 0 markers in 40
+       minutes; setup -68.2 ps at SS after the route stage's repair, -183.4
+       ps extracted, -110.1 ps after the ECO's setup repair (open, record
+       ``runs/r15_top_spread.rst``)
 
 
 Runs

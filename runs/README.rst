@@ -7,52 +7,59 @@ ps, area is standard-cell area in um2 without macros. Placed figures use
 estimated wires and ideal clocks. A dash means that the run did not produce
 the figure.
 
-=====  ==========  ============  ===========  =======  ======  =====  ========  ===  ======  ===========================
-Run    Level       RTL commit    Stage        WNS      TNS     Hold   Overflow  DRC  Area    Record
-=====  ==========  ============  ===========  =======  ======  =====  ========  ===  ======  ===========================
-r01    asu_slice   fa5e6bf       synthesis    -14.4    -0.07   -15.6  --        --   3,821   r01_first_synthesis.rst
-r01    asu_top     fa5e6bf       synthesis    +8.4     0.0     -17.9  --        --   --      r01_first_synthesis.rst
-r02a   asu_slice   working tree  placement    -1002.6  -2106   --     --        --   4,714   r02_slice_placement.rst
-r02b   asu_slice   0a8485e       placement    -103.5   -11.6   +0.6   0         --   4,725   r02_slice_placement.rst
-r02c   asu_slice   0a8485e       placement    -101.0   -12.7   --     0         --   --      r02_slice_placement.rst
-r03a   asu_top     0a8485e       placement    -297.1   -54.1   --     0         --   6,259   r03_top_placement.rst
-r03b   asu_top     2ea46e8       placement    -249.5   -46.2   --     --        --   --      r03_top_placement.rst
-r03c   asu_top     2ea46e8       placement    -259.9   -33.1   --     0         --   --      r03_top_placement.rst
-r04a   bench       0a8485e       workload     --       --      --     --        --   --      r04_throughput.rst
-r04b   bench       2ea46e8       workload     --       --      --     --        --   --      r04_throughput.rst
-r05    both        6ff883b       early        --       --      --     --        --   --      r05_early_constraints.rst
-r06a   asu_slice   0a8485e       clock tree   -12.6    --      +4.9   --        --   --      r06_slice_clock_tree_route.rst
-r06b   asu_slice   0a8485e       route (GR)   +0.3     0.0     +4.5   0         --   5,588   r06_slice_clock_tree_route.rst
-r07a   asu_slice   2ea46e8       placement    +11.6    0.0     --     --        --   4,585   r07_slice_to_gds.rst
-r07b   asu_slice   2ea46e8       clock tree   +4.9     0.0     +2.5   --        --   5,461   r07_slice_to_gds.rst
-r07c   asu_slice   2ea46e8       route        +19.9    0.0     -3.4   0         0    5,443   r07_slice_to_gds.rst
-r08    asu_top     00ebd08       placement    -45.5    -1.66   --     --        --   6,731   r08_top_placement_repair.rst
-r09a   asu_top     00ebd08       placement    -136.4   -2.47   --     --        --   --      r09_top_final_views.rst
-r09b   asu_top     00ebd08       clock tree   -381.6   -40.5   -111.5 --        --   --      r09_top_final_views.rst
-r09c   asu_top     00ebd08       clock tree   -35.3    -0.33   -22.2  --        --   7,326   r12_top_route.rst
-r10b   asu_slice   2ea46e8       hold ECO     +17.1    0.0     +4.5   --        464  --      r10_slice_hold_eco.rst
-r11a   asu_slice   2ea46e8       hold ECO     +11.3    0.0     +5.0   --        0    --      r11_slice_eco_sessions.rst
-r11b   asu_slice   2ea46e8       ECO, finish  +20.0    0.0     +4.0   0         0    5,458   r11_slice_eco_sessions.rst
-r12a   asu_top     00ebd08       route (GR)   --       --      --     3,986     --   --      r12_top_route.rst
-r12b   asu_top     00ebd08       route (GR)   -315.1   -40.0   -37.5  0         --   --      r12_top_route.rst
-r12c   asu_top     00ebd08       route (GR)   -135.5   -20.98  -35.9  0         --   --      r12_top_route.rst
-r12c   asu_top     00ebd08       route (DR)   --       --      --     --        ~43k --      r12_top_route.rst
-r13    asu_slice   00ebd08       rebuild      +20.0    0.0     +4.0   0         0    5,458   r13_rebuild_top_clock_route.rst
-r13t   asu_top     00ebd08       clock tree   -99.5    -10.16  -0.2   --        --   --      r13_rebuild_top_clock_route.rst
-r13a   asu_top     00ebd08       route (GR)   -117.3   -10.29  +0.2   0         --   --      r13_rebuild_top_clock_route.rst
-r13b   asu_top     00ebd08       route (GR)   -53.7    -8.54   -6.6   0         --   --      r13_rebuild_top_clock_route.rst
-r13c   asu_top     00ebd08       clock tree   -89.7    -8.73   +1.4   --        --   8,213   r13_rebuild_top_clock_route.rst
-r13c   asu_top     00ebd08       route (GR)   -7.0     -0.01   +5.0   0         --   --      r13_rebuild_top_clock_route.rst
-r13c   asu_top     00ebd08       route, final -135.9   -0.72   -5.5   0         0    8,290   r13_rebuild_top_clock_route.rst
-r14t1  asu_top     00ebd08       placement    -198.4   -10.54  --     --        --   6,483   r14_top_closure.rst
-r14t1  asu_top     00ebd08       clock tree   -2.6     -0.01   -2.0   --        --   6,901   r14_top_closure.rst
-r14t2  asu_top     00ebd08       ECO (r13c)   -38.5    -1.35   -15.6  0         0    --      r14_top_closure.rst
-r14a   asu_top     00ebd08       placement    -166.9   -5.50   --     --        --   5,802   r14_top_closure.rst
-r14a   asu_top     00ebd08       clock tree   -4.2     -0.02   -0.9   --        --   6,197   r14_top_closure.rst
-r14a   asu_top     00ebd08       route (GR)   -176.8   -4.25   +5.1   0         --   --      r14_top_closure.rst
-r14a   asu_top     00ebd08       route (DR)   --       --      --     --        93k  --      r14_top_closure.rst
-r14t3  asu_top     00ebd08       placement    --       --      --     --        --   --      r14_top_closure.rst
-=====  ==========  ============  ===========  =======  ======  =====  ========  ===  ======  ===========================
+=====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
+Run    Level      RTL commit    Stage         WNS      TNS     Hold    Overflow  DRC   Area   Record
+=====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
+r01    asu_slice  fa5e6bf       synthesis     -14.4    -0.07   -15.6   --        --    3,821  r01_first_synthesis.rst
+r01    asu_top    fa5e6bf       synthesis     +8.4     0.0     -17.9   --        --    --     r01_first_synthesis.rst
+r02a   asu_slice  working tree  placement     -1002.6  -2106   --      --        --    4,714  r02_slice_placement.rst
+r02b   asu_slice  0a8485e       placement     -103.5   -11.6   +0.6    0         --    4,725  r02_slice_placement.rst
+r02c   asu_slice  0a8485e       placement     -101.0   -12.7   --      0         --    --     r02_slice_placement.rst
+r03a   asu_top    0a8485e       placement     -297.1   -54.1   --      0         --    6,259  r03_top_placement.rst
+r03b   asu_top    2ea46e8       placement     -249.5   -46.2   --      --        --    --     r03_top_placement.rst
+r03c   asu_top    2ea46e8       placement     -259.9   -33.1   --      0         --    --     r03_top_placement.rst
+r04a   bench      0a8485e       workload      --       --      --      --        --    --     r04_throughput.rst
+r04b   bench      2ea46e8       workload      --       --      --      --        --    --     r04_throughput.rst
+r05    both       6ff883b       early         --       --      --      --        --    --     r05_early_constraints.rst
+r06a   asu_slice  0a8485e       clock tree    -12.6    --      +4.9    --        --    --     r06_slice_clock_tree_route.rst
+r06b   asu_slice  0a8485e       route (GR)    +0.3     0.0     +4.5    0         --    5,588  r06_slice_clock_tree_route.rst
+r07a   asu_slice  2ea46e8       placement     +11.6    0.0     --      --        --    4,585  r07_slice_to_gds.rst
+r07b   asu_slice  2ea46e8       clock tree    +4.9     0.0     +2.5    --        --    5,461  r07_slice_to_gds.rst
+r07c   asu_slice  2ea46e8       route         +19.9    0.0     -3.4    0         0     5,443  r07_slice_to_gds.rst
+r08    asu_top    00ebd08       placement     -45.5    -1.66   --      --        --    6,731  r08_top_placement_repair.rst
+r09a   asu_top    00ebd08       placement     -136.4   -2.47   --      --        --    --     r09_top_final_views.rst
+r09b   asu_top    00ebd08       clock tree    -381.6   -40.5   -111.5  --        --    --     r09_top_final_views.rst
+r09c   asu_top    00ebd08       clock tree    -35.3    -0.33   -22.2   --        --    7,326  r12_top_route.rst
+r10b   asu_slice  2ea46e8       hold ECO      +17.1    0.0     +4.5    --        464   --     r10_slice_hold_eco.rst
+r11a   asu_slice  2ea46e8       hold ECO      +11.3    0.0     +5.0    --        0     --     r11_slice_eco_sessions.rst
+r11b   asu_slice  2ea46e8       ECO, finish   +20.0    0.0     +4.0    0         0     5,458  r11_slice_eco_sessions.rst
+r12a   asu_top    00ebd08       route (GR)    --       --      --      3,986     --    --     r12_top_route.rst
+r12b   asu_top    00ebd08       route (GR)    -315.1   -40.0   -37.5   0         --    --     r12_top_route.rst
+r12c   asu_top    00ebd08       route (GR)    -135.5   -20.98  -35.9   0         --    --     r12_top_route.rst
+r12c   asu_top    00ebd08       route (DR)    --       --      --      --        ~43k  --     r12_top_route.rst
+r13    asu_slice  00ebd08       rebuild       +20.0    0.0     +4.0    0         0     5,458  r13_rebuild_top_clock_route.rst
+r13t   asu_top    00ebd08       clock tree    -99.5    -10.16  -0.2    --        --    --     r13_rebuild_top_clock_route.rst
+r13a   asu_top    00ebd08       route (GR)    -117.3   -10.29  +0.2    0         --    --     r13_rebuild_top_clock_route.rst
+r13b   asu_top    00ebd08       route (GR)    -53.7    -8.54   -6.6    0         --    --     r13_rebuild_top_clock_route.rst
+r13c   asu_top    00ebd08       clock tree    -89.7    -8.73   +1.4    --        --    8,213  r13_rebuild_top_clock_route.rst
+r13c   asu_top    00ebd08       route (GR)    -7.0     -0.01   +5.0    0         --    --     r13_rebuild_top_clock_route.rst
+r13c   asu_top    00ebd08       route, final  -135.9   -0.72   -5.5    0         0     8,290  r13_rebuild_top_clock_route.rst
+r14t1  asu_top    00ebd08       placement     -198.4   -10.54  --      --        --    6,483  r14_top_closure.rst
+r14t1  asu_top    00ebd08       clock tree    -2.6     -0.01   -2.0    --        --    6,901  r14_top_closure.rst
+r14t2  asu_top    00ebd08       ECO (r13c)    -38.5    -1.35   -15.6   0         0     --     r14_top_closure.rst
+r14a   asu_top    00ebd08       placement     -166.9   -5.50   --      --        --    5,802  r14_top_closure.rst
+r14a   asu_top    00ebd08       clock tree    -4.2     -0.02   -0.9    --        --    6,197  r14_top_closure.rst
+r14a   asu_top    00ebd08       route (GR)    -176.8   -4.25   +5.1    0         --    --     r14_top_closure.rst
+r14a   asu_top    00ebd08       route (DR)    --       --      --      --        93k   --     r14_top_closure.rst
+r14t3  asu_top    00ebd08       placement     --       --      --      --        --    --     r14_top_closure.rst
+r15t1  asu_top    00ebd08       placement     --       --      --      --        --    --     r15_top_spread.rst
+r15t3  asu_top    00ebd08       placement     --       --      --      --        --    --     r15_top_spread.rst
+r15t2  asu_top    00ebd08       placement     -154.0   --      --      --        --    --     r15_top_spread.rst
+r15a   asu_top    00ebd08       placement     -150.2   -84.19  --      0         --    8,439  r15_top_spread.rst
+r15a   asu_top    00ebd08       clock tree    -183.1   -130.3  +0.1    --        --    --     r15_top_spread.rst
+r15a   asu_top    00ebd08       route (GR)    -68.2    -8.39   +5.1    0         --    8,916  r15_top_spread.rst
+r15a   asu_top    00ebd08       route (DR)    --       --      --      --        0     --     r15_top_spread.rst
+=====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and
 ``commit_loop_cycles`` 9 in both. Synthesis hold is with ideal clocks and no
@@ -70,7 +77,7 @@ the second pass with about 43,000 markers (53,993 after the first).
 
 Pictures: ``asu_slice_place.png`` (placed partition, r02),
 ``asu_slice_final.png`` (the signed-off partition, r11b) and ``asu_top_place.png``
-(placement density of the top with the four partitions, r13c, written by the placement stage),
+(placement density of the top with the four partitions, r15a, written by the placement stage),
 ``asu_top_congestion_r12a.png`` (the top's global-route congestion before the
 fixes of r12). Run r06 was
 made on a copy of the placed partition outside ``make``; runs r07 and later

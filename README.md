@@ -7,7 +7,7 @@ slice that owns it, and returns the old values once every sector has been writte
 as a top level, `asu_top`, with four copies of one hardened partition, `asu_slice`, and 18 SRAM macros, on the
 yield-approved cell list that a script derives from the installed Liberty.
 
-![asu_top placed (run r14a), cell density with the four partitions along the south edge](runs/asu_top_place.png)
+![asu_top placed (run r15a), cell density with the four partitions along the south edge](runs/asu_top_place.png)
 
 ![asu_slice, routed and signed off](runs/asu_slice_final.png)
 
@@ -28,7 +28,12 @@ and a new grid brings each rail to the partitions' pin centres (1.41% and 1.42% 
 Run r14a, the `make` build with all of these, reached -176.8 ps at SS after the route stage's repair, and its
 detailed routing left 93,245 markers after the first pass (r13c: 15,568), mostly on M2 to M4; a window at the
 die's centre routed the same with the old and the new grid, so the denser centre of its placement is the next
-suspect. It was stopped there. Every open item stands with its figure in `signoff/pending`. The
+suspect. It was stopped there. Run r15a (record `runs/r15_top_spread.rst`) places the top at a target density of
+0.25 without timing-driven rounds: its densest 10 um bin holds 32% cell area (r14a 80%), and its detailed routing
+converged to 0 markers in 40 minutes, with setup -68.2 ps at SS after the route stage's repair on global-route
+parasitics, worst from `u_ingress.line_addr` to the request buffer of partition 0 at the west edge. Extracted at
+the start of its ECO stage, the same database reads -183.4 ps at SS and -14.3 ps of hold at FF. The ECO, finish
+and sign-off of r15a did not end within the session, so no sign-off figure of it exists. Every open item stands with its figure in `signoff/pending`. The
 table below gives each target against its measured figure and the run that gave it; `runs/README.rst` has the
 table of runs.
 
@@ -52,7 +57,7 @@ table of runs.
 | Static IR drop, top | 2.5% | 3.37% VDD, 3.59% VSS, worst inside partitions 2 and 3 (sign-off) (missed) | r13c |
 | Coverage | 90% of lines and branches | sign-off coverage PASS (100% and 100% in run r07) | r11b |
 | Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,113 final | r07, r11b |
-| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed | r13c, r14a |
+| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,707, 47,070, 52,776 and 52,870 routed | r13c, r14a, r15a |
 | Top global route overflow (R8) | none | 0 tracks (3,986 before the fixes of r12) | r12, r13 |
 
 ## What you need
