@@ -4,8 +4,9 @@ Top placement spread, route and ECO
 Run r15a is the ``make`` build of the top from placement on, on run r14a's
 synthesis, floorplan and grid and the partition's final views of run r13
 (``make PARTITION_VIEW_STAGE=6_final NUM_THREADS=14``). Before it, three
-placement trials ran on r14a's grid database (r15t1 and r15t3 in the build,
-r15t2 on a copy of the flow scripts in a scratch folder, 4 to 6 threads).
+placement trials ran on r14a's grid database (r15t1 in the build,
+r15t2 and r15t3 on copies of the flow scripts in a scratch folder, 4 to 6
+threads).
 
 Cause: the crossbar logic gathered round the op tables
 -------------------------------------------------------
