@@ -275,7 +275,7 @@ after.
        stopped at 0.25 and 0.30 (RSZ-2008).
      - Run r15a: densest bin 32%, detailed routing 0 markers in 40
        minutes; setup -68.2 ps at SS after the route stage's repair, -183.4
-       ps extracted, -110.1 ps after the ECO's setup repair (open, record
+       ps extracted, -143.2 ps after the ECO in the finish report (open, record
        ``runs/r15_top_spread.rst``)
 
 

@@ -59,6 +59,7 @@ r15a   asu_top    00ebd08       placement     -150.2   -84.19  --      0        
 r15a   asu_top    00ebd08       clock tree    -183.1   -130.3  +0.1    --        --    --     r15_top_spread.rst
 r15a   asu_top    00ebd08       route (GR)    -68.2    -8.39   +5.1    0         --    8,916  r15_top_spread.rst
 r15a   asu_top    00ebd08       route (DR)    --       --      --      --        0     --     r15_top_spread.rst
+r15a   asu_top    00ebd08       ECO, finish   -143.2   -28.92  -1.3    0         0     --     r15_top_spread.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and

@@ -111,10 +111,26 @@ the request buffers' write data (``wd_in``) of partition 0. Setup repair
 and hold repair -0.9 ps at its own margin. The extraction session also
 warned that the SPEF's ``partition_clock_root`` pins were not found
 (STA-1652), the net that the clock-tree stage names like its instance, so
-that net's wire was left out of the ECO's timing. The ECO's routing, the
-finish, the views and the sign-off run of r15a did not end within the
-session; no extracted figure after the ECO and no sign-off figure exists for
-r15a.
+that net's wire was left out of the ECO's timing. Its routing went from
+9,558 markers after the first pass to 0, and the finish stage and views
+followed (``make PARTITION_VIEW_STAGE=6_final NUM_THREADS=14 top-views``):
+
+.. code-block:: text
+
+   corner   check  wns_before   tns_before        wns          tns
+   slow     setup      -183.4     -59615.8     -143.2     -29008.9
+   fast     hold        -14.3       -202.3        2.7          0.0
+   eco route: detailed route left 0 violations
+
+   # finish stage, own report (final_summary.txt)
+   wns_ps -143.2
+   hold_wns_ps -1.3
+   drc 0
+   cells 53197
+   max_slew_violations 51
+
+These are the flow's own figures. The sign-off run of r15a's final database
+was not started within the session, so no sign-off figure exists for it.
 
 Next
 ----

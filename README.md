@@ -32,8 +32,10 @@ suspect. It was stopped there. Run r15a (record `runs/r15_top_spread.rst`) place
 0.25 without timing-driven rounds: its densest 10 um bin holds 32% cell area (r14a 80%), and its detailed routing
 converged to 0 markers in 40 minutes, with setup -68.2 ps at SS after the route stage's repair on global-route
 parasitics, worst from `u_ingress.line_addr` to the request buffer of partition 0 at the west edge. Extracted at
-the start of its ECO stage, the same database reads -183.4 ps at SS and -14.3 ps of hold at FF. The ECO, finish
-and sign-off of r15a did not end within the session, so no sign-off figure of it exists. Every open item stands with its figure in `signoff/pending`. The
+the start of its ECO stage, the same database reads -183.4 ps at SS and -14.3 ps of hold at FF; after the ECO, the
+finish stage's own report reads -143.2 ps at SS, -1.3 ps of hold at FF, 0 routing markers, 53,197 cells and 51
+pins over the slew limit. Sign-off was not run on r15a's final database within the session, so no sign-off
+figure of it exists. Every open item stands with its figure in `signoff/pending`. The
 table below gives each target against its measured figure and the run that gave it; `runs/README.rst` has the
 table of runs.
 
