@@ -744,4 +744,27 @@ RTL freeze
 
 The RTL is frozen at commit 00ebd08. Both levels are implemented from it,
 and the partition's sources have not changed since commit 2ea46e8. A later
-change to the design is made as an ECO on the frozen databases.
+change to the design is made as an ECO on the frozen databases, except for
+the change below, which the top's timing report required.
+
+.. list-table:: Changes after freeze
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Unit
+     - Change and reason
+     - Run again
+   * - Ingress (top)
+     - The sector hash is registered as the address is captured, with one
+       copy of each bank's source sector, instead of being computed from
+       the captured address in the next cycle. Run r15a's sign-off read
+       setup -143.3 ps at SS at 642 endpoints, 618 of them from the line
+       address through the hash's five XOR levels and the select fanout
+       of 1,024 butterfly muxes to the request-buffer write data. The
+       registered values equal the old combinational ones in every cycle;
+       an assertion in the ingress checks that. The address inputs now
+       pass the five XOR levels before the hash registers, within the
+       crossbar's 361 ps (run r15a: 55.7 ps to spare on the address
+       inputs, with up to four hold buffers in their paths).
+     - The bench, sign-off's mutants, equivalence and RTL comparison on
+       run r16a

@@ -40,6 +40,7 @@ module asu_top_ingress
   logic [1023:0]       request_data;
   logic                legal;
   logic [3:0]          sector_live;
+  logic [3:0][1:0]     bank_sector;
 
   // Capture at the north edge
   always_ff @(posedge clk) begin
@@ -60,8 +61,25 @@ module asu_top_ingress
     end
   end
 
-  // Hash and participation
-  assign hash = line_hash(line_addr);
+  // Hash the address as it is captured, so that the butterfly's selects start the next cycle from flops.
+  // The hash equals line_hash(line_addr) in every cycle, since both registers take the same input and reset
+  // together. Each bank gets its own copy of its source sector, because the selects of one bank's 256 muxes
+  // run from the die's centre to that bank; the op table and credit logic read hash.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hash <= '0;
+      for (int slice = 0; slice < 4; slice++) begin
+        bank_sector[slice] <= 2'(slice);
+      end
+    end else begin
+      hash <= line_hash(xbar_req_addr);
+      for (int slice = 0; slice < 4; slice++) begin
+        bank_sector[slice] <= 2'(slice) ^ line_hash(xbar_req_addr);
+      end
+    end
+  end
+
+  // Participation
   assign legal = opcode_legal(opcode);
 
   for (genvar sector = 0; sector < 4; sector++) begin : gen_sector
@@ -72,7 +90,7 @@ module asu_top_ingress
   for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
     logic [1:0] slice_sector;
 
-    assign slice_sector = 2'(slice) ^ hash;
+    assign slice_sector = bank_sector[slice];
     assign slice_map[slice] = legal && sector_live[slice_sector];
     assign bank_write[slice] = accept && slice_map[slice];
 
@@ -100,6 +118,12 @@ module asu_top_ingress
     end else begin
       status = STATUS_OK;
     end
+  end
+
+  // The registered hash and bank sectors follow the captured address
+  for (genvar slice = 0; slice < 4; slice++) begin : gen_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      hash == line_hash(line_addr) && bank_sector[slice] == (2'(slice) ^ line_hash(line_addr)));
   end
 
   // Count accepted requests

@@ -78,6 +78,15 @@ if {[file exists $scan_stitch]} {
     puts "place: no scan_stitch.tcl, chains left unstitched"
 }
 
+# Give each constant input at the top a tie cell of its own beside it. Synthesis maps every constant to one
+# tie cell, and in run r15a the low one drove 21 op-table inputs and 8 buffers 450 um apart (1.196 ns of
+# slew at SS) and the high one the set pins of the hclk reset synchronizer (0.633 ns).
+if {[dict get {asu_slice 0 asu_top 1} $level]} {
+    foreach tie_pin {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+        repair_tie_fanout -separation 1.0 [get_lib_pins */$tie_pin]
+    }
+}
+
 # Buffer the ports and repair slew, capacitance and fanout with approved cells
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -646,6 +646,9 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
             }
         }
     }
+    # Tie the tree's supply pins first: global_connect skips dont-touch cells, and run r15a's final
+    # database left 1,485 clock cells on no supply net
+    global_connect
     set seen [dict create]
     set protected 0
     while {[llength $pending]} {

@@ -62,9 +62,10 @@ puts "eco: $straps_added M5 straps added over [join $dense_strap_masters {, }]"
 global_route -start_incremental
 
 # Repair slew and capacitance at the top with the extracted wires. Run r13c left 512 pins over the 0.32 ns
-# limit on the scan enable and reset trees, whose placement-time buffering assumed shorter wires.
+# limit on the scan enable and reset trees, whose placement-time buffering assumed shorter wires. A 10%
+# margin covers the ECO's own rerouting, after which run r15a read 28 pins between 0.320 and 0.346 ns.
 if {[dict get {asu_slice 0 asu_top 1} $level]} {
-    repair_design -verbose
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
     puts "eco: repair_design done"
 }
 

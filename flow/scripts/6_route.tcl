@@ -111,6 +111,164 @@ if {$moved > 0} {
     puts "route: $moved scan buffers moved from under the partitions to their north-east corners"
 }
 
+# Shorten the top's clock leaf wires before global routing. The tree builder clusters no sinks here, and on
+# run r15a's final database five leaf nets ran 70 to 134 um from their driver to some of their registers,
+# whose clock pins saw up to 120.6 ps of slew at SS (signoff's limit: 60 ps at TT) and one return-port
+# register arrived 63 ps after the port registers' mean. A register more than 40 um from its leaf driver
+# moves to the nearest leaf of the same gated clock whose output arrives within 10 ps of its own leaf's,
+# and a leaf driver that drives only registers and lies more than 40 um from their centre moves there.
+proc clock_leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc is_register_clock {iterm} {
+    return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]}]
+}
+proc clock_domain_root {net} {
+    global clock_domain_roots
+    set start [$net getName]
+    set seen {}
+    while {1} {
+        if {[dict exists $clock_domain_roots [$net getName]]} {
+            set root [dict get $clock_domain_roots [$net getName]]
+            break
+        }
+        lappend seen [$net getName]
+        set driver [clock_leaf_driver $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            set root [$net getName]
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            set root [$net getName]
+            break
+        }
+        set net [$input getNet]
+    }
+    foreach name $seen {
+        dict set clock_domain_roots $name $root
+    }
+    return $root
+}
+proc fix_clock_leaves {block radius_um} {
+    global clock_domain_roots
+    set clock_domain_roots [dict create]
+    set dbu [$block getDbUnitsPerMicron]
+    set radius [expr {round($radius_um * $dbu)}]
+    estimate_parasitics -placement
+    # Leaves: clock nets driven by a buffer or inverter that clock registers
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [clock_leaf_driver $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[is_register_clock $iterm]} {
+                lappend leaves $net
+                break
+            }
+        }
+    }
+    set by_domain [dict create]
+    set arrival [dict create]
+    foreach net $leaves {
+        set inst [[clock_leaf_driver $net] getInst]
+        dict lappend by_domain [clock_domain_root $net] $net
+        dict set arrival [$net getName] [clock_arrival [get_pins [$inst getName]/Y] slow]
+    }
+    # Move far registers to a nearer leaf of their domain
+    set reassigned 0
+    foreach net $leaves {
+        set inst [[clock_leaf_driver $net] getInst]
+        lassign [$inst getLocation] dx dy
+        set own_arrival [dict get $arrival [$net getName]]
+        if {$own_arrival eq ""} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![is_register_clock $iterm]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$distance <= $radius} {
+                continue
+            }
+            set best NULL
+            set best_distance $distance
+            foreach other [dict get $by_domain [clock_domain_root $net]] {
+                set other_arrival [dict get $arrival [$other getName]]
+                if {$other eq $net || $other_arrival eq "" || abs($other_arrival - $own_arrival) > 10.0} {
+                    continue
+                }
+                lassign [[[clock_leaf_driver $other] getInst] getLocation] ox oy
+                set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
+                if {$other_distance < $best_distance} {
+                    set best $other
+                    set best_distance $other_distance
+                }
+            }
+            if {$best ne "NULL" && $best_distance <= $distance / 2} {
+                $iterm disconnect
+                $iterm connect $best
+                incr reassigned
+                puts [format "route: clock pin %s/CLK from %s (%.0f um) to %s (%.0f um)" \
+                    [[$iterm getInst] getName] [$net getName] [expr {$distance / double($dbu)}] \
+                    [$best getName] [expr {$best_distance / double($dbu)}]]
+            }
+        }
+    }
+    # Move leaf drivers that clock only registers to the centre of their registers
+    set moved 0
+    foreach net $leaves {
+        set inst [[clock_leaf_driver $net] getInst]
+        set xs {}
+        set ys {}
+        set only_registers 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {![is_register_clock $iterm]} {
+                set only_registers 0
+                break
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {!$only_registers || ![llength $xs]} {
+            continue
+        }
+        set cx [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+        set cy [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+        lassign [$inst getLocation] dx dy
+        if {abs($cx - $dx) + abs($cy - $dy) > $radius} {
+            $inst setLocation $cx $cy
+            incr moved
+            puts [format "route: clock leaf driver %s moved %.0f um to its %d registers" [$inst getName] \
+                [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}] [llength $xs]]
+        }
+    }
+    return [list $reassigned $moved]
+}
+
+if {[dict get {asu_slice 0 asu_top 1} $level]} {
+    lassign [fix_clock_leaves $block 40.0] reassigned leaf_moves
+    detailed_placement
+    puts "route: $reassigned clock pins moved to a nearer leaf, $leaf_moves leaf drivers moved to their registers"
+}
+
 # Global route. An overflow stops the stage here, before detailed routing. The top routes resistance-aware,
 # so that its timing-critical nets take the upper layers: its long crossbar and partition nets left setup at
 # -204.5 ps at SS with global-route parasitics in a trial of run r13, and -53.7 ps with the option on the same
