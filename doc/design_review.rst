@@ -277,6 +277,48 @@ after.
        minutes; setup -68.2 ps at SS after the route stage's repair, -183.4
        ps extracted, -143.2 ps after the ECO in the finish report (open, record
        ``runs/r15_top_spread.rst``)
+   * - C10
+     - Run r15a's sign-off: 618 of 642 setup misses (worst -143.3 ps at
+       SS) ran from the line address through the sector hash's five XOR
+       levels and the select fanout of 1,024 butterfly muxes to the
+       request buffers' write data.
+     - The ingress registers the hash and each bank's source sector as
+       the address is captured (a change after freeze; design plan, RTL
+       freeze), with an assertion that they equal the old values.
+     - Bench: 12 runs pass; the assertion fails a copy whose sector
+       registers take the captured address one cycle late. Run r16a
+       (record ``runs/r16_top_hash.rst``)
+   * - C11
+     - Run r15a's sign-off: 2,970 supply pins of the clock cells on no
+       net (grid), so that IR drop was not computed: global_connect skips
+       the cells that the tree stage sets dont-touch.
+     - The tree stage connects supplies before the dont-touch step.
+     - Run r16a
+   * - C12
+     - Run r15a's sign-off: one tie-low cell drove 21 op-table inputs and
+       8 buffers 450 um apart (1.196 ns of slew), and one tie-high cell
+       the hclk reset synchronizer's set pins (0.633 ns); 28 more pins lay
+       between 0.320 and 0.346 ns after the ECO's rerouting.
+     - Placement gives each constant input at the top its own tie cell;
+       the top's ECO repairs slew and capacitance with a 10% margin.
+     - Run r16a
+   * - C13
+     - Run r15a's sign-off: clock slew up to 116.5 ps at TT at 31 register
+       clock pins (limit 60 ps), and one return-port register 63.4 ps
+       after the port registers' mean, on leaf nets 70 to 134 um long.
+     - The route stage moves a leaf driver that clocks only registers to
+       their centre when it lies over 40 um from it, and a register over
+       40 um from its leaf to a nearer leaf of the same gated clock.
+     - Trial on r15a's tree: 12 leaf drivers moved 43 to 135 um. Run r16a
+   * - C14
+     - Run r15a's sign-off: the partitions' L2 inputs that they use in
+       the same cycle missed setup by up to 26.2 ps, since the extracted
+       partition clock leads came out 2 to 37 ps over the 315.4 ps target
+       that the tree stage had met with estimated wires.
+     - The top's ECO trims each lead with extracted wires, one BUFx4 at a
+       time before the partition's clock pin buffer.
+     - Trial on r15a's routed database: u_slice0 351.1 to 308.2 ps,
+       u_slice3 337.9 to 317.1 ps at SS. Run r16a
 
 
 Runs

@@ -647,8 +647,10 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
         }
     }
     # Tie the tree's supply pins first: global_connect skips dont-touch cells, and run r15a's final
-    # database left 1,485 clock cells on no supply net
+    # database left 1,485 clock cells on no supply net. Estimate the wires again after it, since repair
+    # stops on the changed database otherwise (EST-0104).
     global_connect
+    estimate_parasitics -placement
     set seen [dict create]
     set protected 0
     while {[llength $pending]} {

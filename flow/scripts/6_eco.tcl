@@ -61,6 +61,113 @@ puts "eco: $straps_added M5 straps added over [join $dense_strap_masters {, }]"
 
 global_route -start_incremental
 
+# Trim each partition's clock lead over the mean of the top's registers to the partition's own insertion,
+# with the extracted wires. The clock-tree stage balances the leads with estimated wires, and run r15a's
+# extracted leads at SS came out 2 to 37 ps over the target of 315.4 ps (u_slice0 most, at the end of the
+# longest repeater chain), which left its L2 inputs that the partition uses in the same cycle 26.2 ps short.
+# A partition more than half a delay buffer early at both corners gets a BUFx4 before its clock pin buffer,
+# one at a time and up to three. On r15a's routed database this took u_slice0 from 351.1 to 308.2 ps at SS
+# with two buffers and u_slice3 from 337.9 to 317.1 ps with one.
+if {[dict get {asu_slice 0 asu_top 1} $level]} {
+    set register_clocks {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+            lappend register_clocks [get_pins [$inst getName]/CLK]
+        }
+    }
+    set delay_master BUFx4_ASAP7_75t_L
+    set delay_buffers [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq $delay_master && [string match register_clock_delay* [$inst getName]]
+            ? $inst : [continue]}
+    }]
+    if {![llength $delay_buffers]} {
+        error "eco: no register clock delay buffer to measure a $delay_master by"
+    }
+    set lead_targets [dict create]
+    set buffer_delays [dict create]
+    set mean_arrivals [dict create]
+    foreach corner {slow fast} {
+        set clock_file $slice_views/asu_slice_${corner}_clock.txt
+        if {![regexp {insertion_mean_ps\s+([0-9.]+)} [exec cat $clock_file] -> insertion]} {
+            error "eco: no insertion_mean_ps in $clock_file"
+        }
+        dict set lead_targets $corner $insertion
+        # Count the registers that a clock reaches; scan-only and constant clock pins have no arrival
+        set sum 0.0
+        set clocked 0
+        foreach pin $register_clocks {
+            set arrival [clock_arrival $pin $corner]
+            if {$arrival ne ""} {
+                set sum [expr {$sum + $arrival}]
+                incr clocked
+            }
+        }
+        dict set mean_arrivals $corner [expr {$sum / $clocked}]
+        set sum 0.0
+        foreach inst $delay_buffers {
+            set sum [expr {$sum + [clock_arrival [get_pins [$inst getName]/Y] $corner] \
+                - [clock_arrival [get_pins [$inst getName]/A] $corner]}]
+        }
+        dict set buffer_delays $corner [expr {$sum / [llength $delay_buffers]}]
+    }
+    # Add one buffer at a time, measuring again after each, up to three
+    set master [[ord::get_db] findMaster $delay_master]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "asu_slice"} {
+            continue
+        }
+        set name [$inst getName]
+        set pin_buffer [$block findInst ${name}_clock_buffer]
+        if {$pin_buffer eq "NULL"} {
+            error "eco: $name has no clock pin buffer ${name}_clock_buffer"
+        }
+        lassign [$pin_buffer getLocation] x y
+        for {set added 0} {1} {incr added} {
+            set due 1
+            set leads {}
+            foreach corner {slow fast} {
+                set lead [expr {[dict get $mean_arrivals $corner] - [clock_arrival [get_pins $name/clk] $corner]}]
+                lappend leads [format %.1f $lead]
+                if {$lead - [dict get $lead_targets $corner] <= [dict get $buffer_delays $corner] / 2} {
+                    set due 0
+                }
+            }
+            if {!$due || $added == 3} {
+                break
+            }
+            # Put the buffer between the chain and the pin buffer, beside the pin buffer, in odb, since
+            # insert_buffer refuses the dont-touch tree; the new buffer is dont-touch as well
+            set input [$pin_buffer findITerm A]
+            set chain_net [$input getNet]
+            set trim [odb::dbInst_create $block $master ${name}_clock_trim_$added]
+            $trim setLocation [expr {$x - ($added + 1) * [$master getWidth]}] $y
+            $trim setPlacementStatus PLACED
+            set protected [$pin_buffer isDoNotTouch]
+            $pin_buffer setDoNotTouch 0
+            $input disconnect
+            [$trim findITerm A] connect $chain_net
+            set trim_net [odb::dbNet_create $block ${name}_clock_trim_net_$added]
+            $trim_net setSigType CLOCK
+            [$trim findITerm Y] connect $trim_net
+            $input connect $trim_net
+            $pin_buffer setDoNotTouch $protected
+            # Connect its supply pins here, since global_connect skips dont-touch cells
+            foreach {pin supply} {VDD VDD VSS VSS} {
+                [$trim findITerm $pin] connect [$block findNet $supply]
+            }
+            $trim setDoNotTouch 1
+            sta::worst_slack_cmd max
+        }
+        puts [format "eco: %s delayed by %d %s, leads by %s ps at SS and FF (targets %.1f and %.1f ps)" $name \
+            $added $delay_master [join $leads { and }] [dict get $lead_targets slow] [dict get $lead_targets fast]]
+    }
+}
+
 # Repair slew and capacitance at the top with the extracted wires. Run r13c left 512 pins over the 0.32 ns
 # limit on the scan enable and reset trees, whose placement-time buffering assumed shorter wires. A 10%
 # margin covers the ECO's own rerouting, after which run r15a read 28 pins between 0.320 and 0.346 ns.
