@@ -205,9 +205,9 @@ Closure findings
 ================
 
 These faults were found in the top's first full sign-off run (r13c) and in
-the runs that followed it. The run records ``runs/r14_top_closure.rst`` and
-``runs/r15_top_spread.rst`` give the tool's lines and the figures before and
-after.
+the runs that followed it. The run records ``runs/r14_top_closure.rst``,
+``runs/r15_top_spread.rst`` and ``runs/r16_top_hash.rst`` give the tool's
+lines and the figures before and after.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +251,8 @@ after.
        centres, where sign-off draws their current (3.37% and 3.59%).
      - An M7 pair on each centre line, wider M8 and M9 (design plan, Top
        power grid).
-     - Estimate 1.41% and 1.42% on r13c's database; run r14a, built with
-       it, stopped in detailed routing (open)
+     - Estimate 1.41% and 1.42% on r13c's database; run r16a sign-off:
+       2.06% on VDD and 1.75% on VSS (pass)
    * - C7
      - Placement timed the partitions with ideal clocks at zero and
        buffered their outputs; scan links crossed clock gates.
@@ -287,13 +287,15 @@ after.
        freeze), with an assertion that they equal the old values.
      - Bench: 12 runs pass; the assertion fails a copy whose sector
        registers take the captured address one cycle late. Run r16a
-       (record ``runs/r16_top_hash.rst``)
+       sign-off: setup -39.8 ps at 10 endpoints, none on the write data;
+       the hash registers' inputs miss by 5.0 ps (open, record
+       ``runs/r16_top_hash.rst``)
    * - C11
      - Run r15a's sign-off: 2,970 supply pins of the clock cells on no
        net (grid), so that IR drop was not computed: global_connect skips
        the cells that the tree stage sets dont-touch.
      - The tree stage connects supplies before the dont-touch step.
-     - Run r16a
+     - Run r16a sign-off: grid passes, IR 2.06% and 1.75% (pass)
    * - C12
      - Run r15a's sign-off: one tie-low cell drove 21 op-table inputs and
        8 buffers 450 um apart (1.196 ns of slew), and one tie-high cell
@@ -301,7 +303,7 @@ after.
        between 0.320 and 0.346 ns after the ECO's rerouting.
      - Placement gives each constant input at the top its own tie cell;
        the top's ECO repairs slew and capacitance with a 10% margin.
-     - Run r16a
+     - Run r16a sign-off: 4 pins over, at 0.3365 ns (open)
    * - C13
      - Run r15a's sign-off: clock slew up to 116.5 ps at TT at 31 register
        clock pins (limit 60 ps), and one return-port register 63.4 ps
@@ -310,6 +312,8 @@ after.
        their centre when it lies over 40 um from it, and a register over
        40 um from its leaf to a nearer leaf of the same gated clock.
      - Trial on r15a's tree: 12 leaf drivers moved 43 to 135 um. Run r16a
+       sign-off: port skew passes (52.2 ps), clock slew 73.4 ps at 10 pins
+       on hclk and return leaves (open)
    * - C14
      - Run r15a's sign-off: the partitions' L2 inputs that they use in
        the same cycle missed setup by up to 26.2 ps, since the extracted
@@ -318,7 +322,8 @@ after.
      - The top's ECO trims each lead with extracted wires, one BUFx4 at a
        time before the partition's clock pin buffer.
      - Trial on r15a's routed database: u_slice0 351.1 to 308.2 ps,
-       u_slice3 337.9 to 317.1 ps at SS. Run r16a
+       u_slice3 337.9 to 317.1 ps at SS. Run r16a: both trimmed to 323 ps;
+       the L2 inputs pass at sign-off
 
 
 Runs

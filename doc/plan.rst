@@ -766,5 +766,5 @@ the change below, which the top's timing report required.
        pass the five XOR levels before the hash registers, within the
        crossbar's 361 ps (run r15a: 55.7 ps to spare on the address
        inputs, with up to four hold buffers in their paths).
-     - The bench, sign-off's mutants, equivalence and RTL comparison on
-       run r16a
+     - The bench (12 runs pass), and on run r16a sign-off's bench,
+       mutants (96.7% and 90.0%), equiv and rtl checks, which pass

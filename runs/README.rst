@@ -60,6 +60,13 @@ r15a   asu_top    00ebd08       clock tree    -183.1   -130.3  +0.1    --       
 r15a   asu_top    00ebd08       route (GR)    -68.2    -8.39   +5.1    0         --    8,916  r15_top_spread.rst
 r15a   asu_top    00ebd08       route (DR)    --       --      --      --        0     --     r15_top_spread.rst
 r15a   asu_top    00ebd08       ECO, finish   -143.2   -28.92  -1.3    0         0     --     r15_top_spread.rst
+r15a   asu_top    00ebd08       sign-off      -143.3   -28.93  -3.2    0         0     8,949  r16_top_hash.rst
+r16a   asu_top    3a36661       placement     -136.5   -1.23   --      0         --    8,152  r16_top_hash.rst
+r16a   asu_top    3a36661       clock tree    -3.8     -0.01   +0.1    --        --    8,621  r16_top_hash.rst
+r16a   asu_top    3a36661       route (GR)    -14.7    -0.07   +5.0    0         --    8,641  r16_top_hash.rst
+r16a   asu_top    3a36661       route (DR)    --       --      --      --        0     --     r16_top_hash.rst
+r16a   asu_top    3a36661       ECO, finish   -37.8    -0.11   +3.7    0         0     --     r16_top_hash.rst
+r16a   asu_top    3a36661       sign-off      -39.8    -0.13   +2.4    0         0     8,685  r16_top_hash.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and
@@ -78,7 +85,7 @@ the second pass with about 43,000 markers (53,993 after the first).
 
 Pictures: ``asu_slice_place.png`` (placed partition, r02),
 ``asu_slice_final.png`` (the signed-off partition, r11b) and ``asu_top_place.png``
-(placement density of the top with the four partitions, r15a, written by the placement stage),
+(placement density of the top with the four partitions, written by the placement stage; now r16a's),
 ``asu_top_congestion_r12a.png`` (the top's global-route congestion before the
 fixes of r12). Run r06 was
 made on a copy of the placed partition outside ``make``; runs r07 and later
@@ -92,8 +99,7 @@ clock-tree database, r13a its route stage up to its second detailed-routing
 pass, r13b global routing alone with ``-resistance_aware``, before repair).
 Row r13c is the ``make`` build of the top on the final partition views; its
 final row is sign-off's (extracted), with the finish stage run again outside
-``make`` after a netlist naming fix (see the record). ``asu_top_final.png``
-is the routed top of r13c.
+``make`` after a netlist naming fix (see the record). The routed top of r13c was ``asu_top_final.png`` until run r16a.
 
 Runs r14t1 and r14t2 are trials outside ``make`` on copies of the flow
 scripts: r14t1 placement and clock tree of the new placement scripts on
@@ -106,3 +112,12 @@ final row. ``asu_top_ir_r13.png`` is sign-off's drop map of r13c and
 ``asu_top_ir_r14_trial.png`` the estimate on r13c's database with the grid
 of r14a; both are drawn by ``flow/scripts/drop_map.py`` (``make
 top-drop-map``; the trial's from the estimate's own voltage files).
+
+Row r15a sign-off is the full sign-off run of r15a's final database. Run
+r16a is the ``make`` build of the top from synthesis on the RTL with the
+registered hash (commit 3a36661; its clock-tree and ECO stages are those of commit
+07ff049),
+with the partition's final views of run r13; its last row is sign-off's.
+``asu_top_place.png`` and ``asu_top_final.png`` are now r16a's
+(placement density and the routed top, written by the placement and finish
+stages), and ``asu_top_ir_r16a.png`` is sign-off's drop map of r16a.
