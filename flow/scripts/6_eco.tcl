@@ -50,6 +50,9 @@ foreach inst [$block getInsts] {
 # partition some ps worse than the partition alone, so the margin is 5 ps: in the partition of run r07, 203
 # endpoints lie below 5 ps at FF and 1,030 below 8 ps, and the 1,050 buffers of an 8 ps margin (run r10)
 # disturbed so much routing that detailed routing did not converge.
+# The setup repair keeps a margin at the top: the ECO's routing reworks neighbouring wires across the die, and
+# in trial r14t2 paths that had passed read down to -38.5 ps after it.
+set setup_margin [dict get {asu_slice 0 asu_top 15} $level]
 set hold_margin 5
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -60,6 +63,77 @@ set straps_added [add_macro_straps $block $dense_strap_masters 1.35]
 puts "eco: $straps_added M5 straps added over [join $dense_strap_masters {, }]"
 
 global_route -start_incremental
+
+# At the top, estimate the wires of the nets that the repair makes or changes from the incremental global
+# route, with the layer capacitances that the route stage fitted to extracted nets (run r13c), and keep the
+# extracted ones for every other net: the estimate sets the repair's parasitics source, and the second
+# reading of the extraction overwrites it on the routed nets. With the extraction alone the repair had no
+# source (EST-0027), timed its new nets with no wire, and run r17a's second round read +14.2 ps after its
+# repair and -98.8 ps after its routing. On r17a's routed database the estimate alone read -6.4 ps at SS
+# against -82.7 ps extracted; after the second reading it read -82.7 ps again, and nets made by repair_design
+# got wire capacitance (9 to 13 fF on its load-splitting buffers). The partition, signed off with the
+# extraction alone, keeps its ECO.
+if {[dict get {asu_slice 0 asu_top 1} $level]} {
+    foreach {layer resistance capacitance} {
+        M2 0.0462311 0.157 M3 0.0363251 0.158 M4 0.0203083 0.190
+        M5 0.0193005 0.157 M6 0.0118619 0.210 M7 0.0125311 0.107
+    } {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    estimate_parasitics -global_routing
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef_file
+    }
+    # Time again before the clock arrivals below are read: the second reading leaves them unset
+    puts [format "eco: extracted again, setup WNS %.1f ps at SS" [expr {[sta::worst_slack_scene slow max] * 1e12}]]
+}
+
+# Put a BUFx4 between a clock pin buffer and its feed, beside the pin buffer, in odb, since insert_buffer
+# refuses the dont-touch tree; the new buffer is dont-touch as well. Return it.
+proc add_clock_trim {block master pin_buffer name} {
+    lassign [$pin_buffer getLocation] x y
+    set index 0
+    while {[$block findInst ${name}_clock_trim_$index] ne "NULL"} {
+        incr index
+    }
+    set input [$pin_buffer findITerm A]
+    set chain_net [$input getNet]
+    set trim [odb::dbInst_create $block $master ${name}_clock_trim_$index]
+    $trim setLocation [expr {$x - ($index + 1) * [$master getWidth]}] $y
+    $trim setPlacementStatus PLACED
+    set protected [$pin_buffer isDoNotTouch]
+    $pin_buffer setDoNotTouch 0
+    $input disconnect
+    [$trim findITerm A] connect $chain_net
+    set trim_net [odb::dbNet_create $block ${name}_clock_trim_net_$index]
+    $trim_net setSigType CLOCK
+    [$trim findITerm Y] connect $trim_net
+    $input connect $trim_net
+    $pin_buffer setDoNotTouch $protected
+    # Connect its supply pins here, since global_connect skips dont-touch cells
+    foreach {pin supply} {VDD VDD VSS VSS} {
+        [$trim findITerm $pin] connect [$block findNet $supply]
+    }
+    $trim setDoNotTouch 1
+    sta::worst_slack_cmd max
+    return $trim
+}
+
+# Take a trim buffer out again, joining its feed to the pin buffer
+proc remove_clock_trim {block trim pin_buffer} {
+    set chain_net [[$trim findITerm A] getNet]
+    set trim_net [[$trim findITerm Y] getNet]
+    set input [$pin_buffer findITerm A]
+    set protected [$pin_buffer isDoNotTouch]
+    $pin_buffer setDoNotTouch 0
+    $input disconnect
+    $trim setDoNotTouch 0
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy $trim_net
+    $input connect $chain_net
+    $pin_buffer setDoNotTouch $protected
+    sta::worst_slack_cmd max
+}
 
 # Trim each partition's clock lead over the mean of the top's registers to the partition's own insertion,
 # with the extracted wires. The clock-tree stage balances the leads with estimated wires, and run r15a's
@@ -140,31 +214,59 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
             if {!$due || $added == 3} {
                 break
             }
-            # Put the buffer between the chain and the pin buffer, beside the pin buffer, in odb, since
-            # insert_buffer refuses the dont-touch tree; the new buffer is dont-touch as well
-            set input [$pin_buffer findITerm A]
-            set chain_net [$input getNet]
-            set trim [odb::dbInst_create $block $master ${name}_clock_trim_$added]
-            $trim setLocation [expr {$x - ($added + 1) * [$master getWidth]}] $y
-            $trim setPlacementStatus PLACED
-            set protected [$pin_buffer isDoNotTouch]
-            $pin_buffer setDoNotTouch 0
-            $input disconnect
-            [$trim findITerm A] connect $chain_net
-            set trim_net [odb::dbNet_create $block ${name}_clock_trim_net_$added]
-            $trim_net setSigType CLOCK
-            [$trim findITerm Y] connect $trim_net
-            $input connect $trim_net
-            $pin_buffer setDoNotTouch $protected
-            # Connect its supply pins here, since global_connect skips dont-touch cells
-            foreach {pin supply} {VDD VDD VSS VSS} {
-                [$trim findITerm $pin] connect [$block findNet $supply]
-            }
-            $trim setDoNotTouch 1
-            sta::worst_slack_cmd max
+            add_clock_trim $block $master $pin_buffer $name
         }
         puts [format "eco: %s delayed by %d %s, leads by %s ps at SS and FF (targets %.1f and %.1f ps)" $name \
             $added $delay_master [join $leads { and }] [dict get $lead_targets slow] [dict get $lead_targets fast]]
+    }
+
+    # Clock a memory later where the registers that write it miss setup at SS, a BUFx4 at a time while
+    # its inputs keep 25 ps of hold at both corners and its outputs 50 ps of setup. The tree stage sets each
+    # memory's lead over the earliest register that writes it, for hold, but the crossbar request registers
+    # are clocked at the mean of the top's registers for the port budgets: on run r17a's routed database
+    # request-buffer bank 0 was clocked at 590 ps at SS, its writers from 642 to 688 ps, and its write data
+    # missed by 82.7 ps, with 128 ps of hold at FF on its inputs and 618 ps of setup on its outputs.
+    set hold_floor 25.0
+    set output_floor 50.0
+    # Return the worst setup at SS into a memory's inputs, the worst hold into them at either corner, and the
+    # worst setup at SS through its outputs, in ps
+    proc memory_slacks {inputs outputs} {
+        set slacks {}
+        foreach {through scene side} [list -to slow max -to fast min -to slow min -through slow max] {
+            set pins [expr {$through eq "-to" ? $inputs : $outputs}]
+            set paths [find_timing_paths $through $pins -scenes $scene -path_delay $side]
+            lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+        }
+        lassign $slacks setup fast_hold slow_hold output_setup
+        return [list $setup [expr {min($fast_hold, $slow_hold)}] $output_setup]
+    }
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![[$inst getMaster] isBlock] || $master_name eq "asu_slice"} {
+            continue
+        }
+        set name [$inst getName]
+        set macro [get_cells $name]
+        set pin_buffer [$block findInst ${name}_clock_buffer]
+        if {$pin_buffer eq "NULL"} {
+            error "eco: $name has no clock pin buffer ${name}_clock_buffer"
+        }
+        set inputs [get_pins -of_objects $macro -filter "direction==input && is_clock==0"]
+        set outputs [get_pins -of_objects $macro -filter "direction==output"]
+        set trims {}
+        lassign [memory_slacks $inputs $outputs] setup hold output_setup
+        while {$setup < $setup_margin && [llength $trims] < 8} {
+            set trim [add_clock_trim $block $master $pin_buffer $name]
+            lassign [memory_slacks $inputs $outputs] next_setup next_hold next_output
+            if {$next_hold < $hold_floor || $next_output < $output_floor || $next_setup <= $setup} {
+                remove_clock_trim $block $trim $pin_buffer
+                break
+            }
+            lappend trims $trim
+            lassign [list $next_setup $next_hold $next_output] setup hold output_setup
+        }
+        puts [format "eco: %s delayed by %d %s; inputs setup %.1f ps at SS and hold %.1f ps, outputs setup %.1f ps" \
+            $name [llength $trims] $delay_master $setup $hold $output_setup]
     }
 }
 
@@ -185,9 +287,7 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
     puts "eco: repair_design done without BUFx2"
 }
 
-# Bound the top's setup repair as in the route stage, and keep a margin there: the ECO's routing reworks
-# neighbouring wires across the die, and in trial r14t2 paths that had passed read down to -38.5 ps after it
-set setup_margin [dict get {asu_slice 0 asu_top 15} $level]
+# Bound the top's setup repair as in the route stage
 set setup_iterations [dict get {asu_slice {} asu_top {-max_iterations 100}} $level]
 if {[sta::worst_slack_scene slow max] < $setup_margin * 1e-12} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_iterations -verbose
