@@ -64,30 +64,6 @@ puts "eco: $straps_added M5 straps added over [join $dense_strap_masters {, }]"
 
 global_route -start_incremental
 
-# At the top, estimate the wires of the nets that the repair makes or changes from the incremental global
-# route, with the layer capacitances that the route stage fitted to extracted nets (run r13c), and keep the
-# extracted ones for every other net: the estimate sets the repair's parasitics source, and the second
-# reading of the extraction overwrites it on the routed nets. With the extraction alone the repair had no
-# source (EST-0027), timed its new nets with no wire, and run r17a's second round read +14.2 ps after its
-# repair and -98.8 ps after its routing. On r17a's routed database the estimate alone read -6.4 ps at SS
-# against -82.7 ps extracted; after the second reading it read -82.7 ps again, and nets made by repair_design
-# got wire capacitance (9 to 13 fF on its load-splitting buffers). The partition, signed off with the
-# extraction alone, keeps its ECO.
-if {[dict get {asu_slice 0 asu_top 1} $level]} {
-    foreach {layer resistance capacitance} {
-        M2 0.0462311 0.157 M3 0.0363251 0.158 M4 0.0203083 0.190
-        M5 0.0193005 0.157 M6 0.0118619 0.210 M7 0.0125311 0.107
-    } {
-        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-    }
-    estimate_parasitics -global_routing
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef_file
-    }
-    # Time again before the clock arrivals below are read: the second reading leaves them unset
-    puts [format "eco: extracted again, setup WNS %.1f ps at SS" [expr {[sta::worst_slack_scene slow max] * 1e12}]]
-}
-
 # Put a BUFx4 between a clock pin buffer and its feed, beside the pin buffer, in odb, since insert_buffer
 # refuses the dont-touch tree; the new buffer is dont-touch as well. Return it.
 proc add_clock_trim {block master pin_buffer name} {
