@@ -106,22 +106,17 @@ Resets, gives what each reset does.
    * - Port
      - What you must provide
    * - ``rst_n``
-     - Low for at least 16 clk cycles with ``clk`` running, asserted and
-       released at any time. The crossbar's link ends and the four L2 ends
-       must reset from the same ``rst_n`` and leave reset within 8 clk
-       cycles of its release.
+     - Low for at least 16 clk cycles with ``clk`` running. The link ends
+       of the crossbar and the four L2 ends must reset from the same
+       ``rst_n`` and leave reset within 8 clk cycles of its release.
    * - ``hresetn``
      - The fabric's AHB-Lite reset, asserted and released at hclk edges,
        low for at least one hclk cycle.
 
 After ``rst_n`` is released, the top logic leaves reset at the fourth clk
 edge and the partitions at the fifth, and the first ``xbar_req_credit``
-pulse comes at the 21st edge. The crossbar must grant no return credit
-before it has seen that pulse. Clk-domain registers answer ERROR until the
-core-in-reset flag clears, within 8 hclk cycles of the release. A reset of
-``rst_n`` loses every op in flight and returns the configuration to its
-reset values, and ``hresetn`` alone leaves traffic and configuration
-untouched. Hold both resets high during scan shift.
+pulse comes at the 21st edge. Clk-domain registers answer ERROR until the
+core-in-reset flag clears, within 8 hclk cycles of the release.
 
 
 Ports and budgets
@@ -129,9 +124,9 @@ Ports and budgets
 
 Every budget is the external delay that your logic and wires may take
 outside the block, counted from the clock edge at the block's reference
-register (see Clocks). The minimum external delay is 0 on every port. Every
-input is timed with a BUFx4_ASAP7_75t_R driving it and every output with a
-5 fF load. In shift mode every port takes 5 ns (half the 10 ns period).
+register (see Clocks). The minimum external delay is 0 on all ports. Each
+input is timed with a BUFx4_ASAP7_75t_R driving it and each output with a
+5 fF load. In shift mode each port takes 5 ns (half the 10 ns period).
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +188,7 @@ The crossbar must:
   after ``rst_n``, and keep at most 15 return credits outstanding,
 * accept every return while it has granted a credit for it, since the return
   link has no ready,
-* drive its inputs to the unit within 720 ps of the clk edge, and capture
-  the unit's outputs with 720 ps of its own path after the pins.
+* meet the crossbar budget of Ports and budgets in both directions.
 
 Violations are counted in REQ_CREDIT_ERRORS and RSP_CREDIT_ERRORS and the
 offending request or credit is dropped.
@@ -217,10 +211,9 @@ Each L2 slice k connects to ``l2sK_*``. It must:
   unchanged,
 * make every ready eventually high (it may hold it low for any time),
 * drive ``wr_ready``, ``rd_req_ready``, ``rd_data_valid`` and read data
-  from flops, within 390 ps of the clk edge, because the unit uses them in
-  the same cycle,
-* capture the unit's outputs with 390 ps of its own path after the pins,
-* reset with ``rst_n`` and drop every read it owes.
+  from flops, because the unit uses them in the same cycle,
+* meet the L2 budget of Ports and budgets in both directions,
+* drop every read it owes when ``rst_n`` falls.
 
 The L2 pins of slice k lie on the south edge directly below partition k.
 
@@ -244,10 +237,10 @@ its M9 straps, and you connect to those straps from above M9 only. Inside
 the block every partition and SRAM is already joined to the grid.
 
 The block is built for a bump array on each rail at a 50 um pitch, counted
-from the lower left corner of the block: VDD bumps at (25 + 50i, 25 + 50j)
-um and VSS bumps at (50i, 50j) um, wherever a bump's 16 um pad lies wholly
-on the block. Each pad lands on the M9 straps of its own net. The static IR
-analysis of sign-off feeds the block at exactly these points
+from the lower left corner of the block. VDD bumps lie at
+(25 + 50i, 25 + 50j) um and VSS bumps at (50i, 50j) um, wherever a bump's
+16 um pad lies wholly on the block. Each pad lands on the M9 straps of its
+net. The static IR analysis of sign-off feeds the block at these points
 (``signoff/asu_top.power.toml``, checked against the grid by the
 power-sources check), and its limit counts from the bump, so the drop in
 your package and redistribution layers lies outside it. If your bumps sit
@@ -261,11 +254,12 @@ section Power.
 Hand-off package
 ================
 
-``make handoff`` writes the package of both levels from their final
-databases and the partition's final views into ``build/handoff/asu_slice/`` and ``build/handoff/asu_top/``,
-each with a ``manifest.txt`` that lists every file with its size and
-SHA-256. It stops with an error if any file is missing or empty, and reruns
-a step only when the content of its inputs changes. The top is handed over
+``make handoff`` writes the packages of both levels into
+``build/handoff/asu_slice/`` and ``build/handoff/asu_top/``, from their final
+databases and the partition's final views. Each package has a
+``manifest.txt`` that lists every file with its size and SHA-256. The
+target stops with an error if any file is missing or empty, and reruns a
+step only when the content of its inputs changes. The top is handed over
 with its four partitions in place as instances of ``asu_slice``, so you need
 both levels' packages.
 
@@ -313,7 +307,7 @@ both levels' packages.
        are kept.
    * - ``approved_cells.txt``
      - The yield-approved cell list
-     - Derived from the installed Liberty by the cell-list script
+     - Derived from the installed Liberty by the cell-list script.
    * - ``LEVEL_cell_report.txt``
      - Banned instances (0 required) and SLVT share (25% at most)
      - Cell report on the handed-off netlist. The manifest is not written
@@ -347,8 +341,9 @@ The lengths are those of runs r13 (partition) and r13c (top).
 Estimates
 =========
 
-The SRAM views in the kit are typical-only. They are used at every corner
-with a 10% derate, and these figures rest on them and are estimates:
+The SRAM views in the kit are typical-only. They are used at all corners
+with a 10% derate, so the following figures rest on them and are
+estimates:
 
 * the slack of every path that starts or ends at an SRAM pin, at SS and FF,
 * the SRAM hold margin and the clock lead of every SRAM clock pin over the
@@ -361,13 +356,13 @@ with a 10% derate, and these figures rest on them and are estimates:
 Known limits
 ============
 
-* The partition is signed off, and the top is not: its sign-off run
-  (r13c) misses setup, hold, static IR drop and slew. The README gives the
-  targets against the figures measured so far.
+* The partition is signed off, and the top is not. Its sign-off run
+  (r13c) misses setup, hold, static IR drop and slew. The project status
+  table gives the targets against the figures measured so far.
 * One hot line completes one op every λ + 16 cycles, where λ is the L2 read
   latency, and different lines with the same 6-bit lock index serialize in a
   slice.
 * FADD keeps no exception flags, and every NaN result is 0x7FC00000.
-* Credit violations are counted and the offending item dropped, but nothing
-  is reported on the links.
+* Credit violations are not reported on the links (see Crossbar
+  contract).
 * The macros have no parity or ECC.

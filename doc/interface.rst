@@ -10,7 +10,7 @@ beside that slice, writes the sector back, and returns the old values on the
 crossbar return link. Configuration and error counters are reached over
 AHB-Lite.
 
-Every port except the AHB-Lite ports belongs to ``clk``. The AHB-Lite ports
+All ports except the AHB-Lite ports belong to ``clk``. The AHB-Lite ports
 belong to ``hclk``, which is asynchronous to ``clk``. A transfer on a
 valid/ready pair takes place at a rising clock edge at which both are high.
 A pulse is a signal that is high for exactly one cycle.
@@ -183,7 +183,7 @@ sets of ports.
      - 24 each
      - Scan chains
 
-No other port exists. ``hburst``, ``hprot`` and ``hmastlock`` are ignored.
+No other port exists.
 
 Unused and constant ports
 -------------------------
@@ -204,13 +204,11 @@ never change. You can drive the unread inputs to any value.
      - in
      - unread
      - AHB-Lite lets a slave that supports only single, non-locked,
-       unprotected accesses ignore them. Every beat of a burst is handled
-       as a single transfer.
+       unprotected accesses ignore them.
    * - ``htrans[0]``
      - in
      - unread
-     - A transfer is taken on ``htrans[1]``, because IDLE and BUSY both get
-       a zero-wait OKAY.
+     - A transfer is taken on ``htrans[1]`` alone (see Registers).
    * - ``hwdata[31:1]``
      - in
      - unread
@@ -293,7 +291,7 @@ Floating-point add
 
 FADD adds the two words as binary32 with round to nearest even. Subnormal
 operands and results are used as they are, without flushing to zero. No
-exception flags are kept. The cases below must come out exactly as listed.
+exception flags are kept. The cases below must come out as listed.
 
 =====================================================  ====================
 Operands                                               Result
@@ -329,14 +327,13 @@ slice and returns all-zero data. ILLEGAL_OPCODE_COUNT counts every illegal
 opcode that is accepted.
 
 For an OK return, lane i of ``xbar_rsp_data`` holds the old word when lane
-i was operated on and 0 otherwise. A sector that did not participate returns
-0 in all its lanes.
+i was operated on and 0 otherwise.
 
 Every participating sector is written back once, even when no word changes
 (a CAS whose compare fails writes the old word). Strobe bits 4j+3 to 4j of
 ``l2sK_wr_strb`` are high exactly when lane j of the sector was operated on.
-For CAS these are the even lanes of pairs that ran, so odd-lane words are
-never written. Data bytes whose strobe is low carry no defined value.
+For CAS these are the even lanes of pairs that ran. Data bytes whose strobe
+is low carry no defined value.
 
 
 Sectors, slices and L2 addresses
@@ -364,9 +361,9 @@ Request link
 
 The request link is credited. The unit pulses ``xbar_req_credit`` once per
 credit, at most once a cycle. The crossbar may use a credit from the cycle
-after its pulse. It sends at most one request per cycle, by
-raising ``xbar_req_valid`` for one cycle with data, mask, address, opcode
-and tag, and only while it holds a credit.
+after its pulse. It sends at most one request per cycle, by raising
+``xbar_req_valid`` for one cycle with data, mask, address, opcode and tag,
+and only while it holds a credit.
 
 The unit grants a credit only while CONTROL.CREDIT_ENABLE is 1 and both of
 these hold:
@@ -388,9 +385,10 @@ Clearing CREDIT_ENABLE stops new credits. Credits already pulsed stay valid
 and requests on them are accepted normally.
 
 A request that arrives while the crossbar holds no credit is dropped. It gets
-no sequence number and no return, and REQ_CREDIT_ERRORS counts it. Exactly,
-a request in cycle t is accepted when the credits pulsed up to and including
-cycle t+1 outnumber the requests accepted before it, and dropped otherwise.
+no sequence number and no return, and REQ_CREDIT_ERRORS counts it. More
+precisely, a request in cycle t is accepted when the credits pulsed up to
+and including cycle t+1 outnumber the requests accepted before it, and
+dropped otherwise.
 The extra cycle only decides which violations are counted and gives the
 crossbar no licence to use a credit early.
 
@@ -412,19 +410,19 @@ The crossbar pulses ``xbar_rsp_credit`` once per return credit. After
 before it has seen the first ``xbar_req_credit`` pulse after the reset. The
 unit holds at most 15 return credits (RETURN_CREDIT_MAX), counting those
 reserved by commits not yet returned. A credit pulse that arrives while 15
-are held is dropped and counted in RSP_CREDIT_ERRORS. Exactly, a credit
-pulse in cycle t is dropped when the credits accepted before cycle t, less
-the returns sent up to and including cycle t+2, number 15. A crossbar that
-never has more than 15 credits outstanding therefore never loses one.
+are held is dropped and counted in RSP_CREDIT_ERRORS. More precisely, a
+credit pulse in cycle t is dropped when the credits accepted before cycle t,
+less the returns sent up to and including cycle t+2, number 15. A crossbar
+that never has more than 15 credits outstanding therefore never loses one.
 
 
 L2 ports
 ========
 
-Each slice of the unit drives its own L2 port ``l2sK``. For every
-participating sector, the slice issues exactly one read request to
-``{A, s}``, accepts exactly one read data transfer for it, and then issues
-exactly one write to ``{A, s}`` with the strobes given above.
+Each slice of the unit drives its own L2 port ``l2sK``. For each
+participating sector, the slice issues a single read request to ``{A, s}``,
+accepts a single read data transfer for it, and then issues a single write
+to ``{A, s}`` with the strobes given in Participation, returns and strobes.
 
 The unit meets these rules:
 
@@ -699,9 +697,8 @@ credit on either link is lost, whichever end leaves reset first.
 The core-in-reset flag lives in the hclk domain. ``rst_n`` sets it
 asynchronously, and it clears through a two-edge synchronizer on hclk
 once the top logic has left reset, within 8 hclk cycles of the release of
-``rst_n``. The slices leave reset one clk cycle after the top, well before
-the flag can clear. You can poll any clk-domain register until it answers
-OKAY.
+``rst_n``. The slices have left reset well before the flag can clear. You
+can poll any clk-domain register until it answers OKAY.
 
 No port accepts a transfer while the logic behind it is in reset. In
 particular, ``l2sK_rd_data_ready`` and every valid output are low, a request

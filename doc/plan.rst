@@ -8,8 +8,8 @@ memory partition. It takes vector atomics from the crossbar, splits each
 slice that owns it, and returns the old values once every sector has been
 written. The design is built in ASAP7 at 900 MHz as a top level,
 ``asu_top``, that holds four copies of one hardened partition,
-``asu_slice``. What you see at the ports and registers is specified in the
-interface specification. This page gives the plan behind it.
+``asu_slice``. What you see at the ports and registers is given in the
+interface specification.
 
 ==========  ============================  ==================  ================================
 Level       Instances                     Cells (estimate)    Macros
@@ -25,8 +25,8 @@ The ALU lane count ``ALU_LANES`` (L) is a parameter of ``asu_slice``. It is
 4 by default and may be 2. Any other value stops elaboration, because 3
 lanes would split a CAS pair across two cycles and give no whole number of
 cycles per sector. You set L once, after the first synthesis and placement,
-to the value whose placed partition comes nearest 22,000 cells. This plan
-assumes L = 4.
+to the value whose placed partition comes nearest 22,000 cells. The
+figures below assume L = 4.
 
 
 Operation
@@ -99,9 +99,9 @@ Partition
 
 Each partition holds the header queue (8 entries), the lock logic with its
 64 busy bits, park buffer and lock table, the outstanding-read FIFO and
-prefetch pointer, the 4-entry operand queue, the ALU, the new-data and old-data macros, the
-commit register and 6-entry commit queue, the L2 write register and the
-6-entry old-data FIFO. Every narrow input is registered
+prefetch pointer, the 4-entry operand queue, the ALU, the new-data and
+old-data macros, the commit register and 6-entry commit queue, the L2 write
+register and the 6-entry old-data FIFO. Every narrow input is registered
 inside the partition and every output comes from a flop. The top registers
 its end of the narrow ports but not the two 256-bit buses.
 
@@ -206,9 +206,9 @@ and every figure that depends on them is an estimate.
 Ingress writes have priority over fetch reads, commit reads over split reads,
 and result writes over commit reads. Result writes take fixed cycles (old
 data the cycle after the L2 handshake, new data as the ALU finishes), so a
-commit read never moves them and E stays 6. The register files return the old word
-when the address being written is read in the same cycle, so the RTL
-bypasses wherever it needs the new one.
+commit read never moves them and E stays 6. The register files return the
+old word when the address being written is read in the same cycle, and the
+RTL therefore bypasses wherever it needs the new one.
 
 
 ALU
@@ -281,14 +281,13 @@ Throughput
 
 Because h permutes the sectors, every line sends exactly one sector to each
 slice, and with full masks the slices share the work evenly on any address
-stream. A slice's
-ALU takes 8/L cycles per sector. Every 1RW macro sees exactly two accesses
-per op (the request buffer a write and a fetch, each data macro a write and a
-commit read), and the op table read port at most two, so at L = 4 the ALU and
-the macros all reach full occupancy at 2 cycles per op. The two link ports
-and the L2 read and write channels each carry one transfer per op, half their
-capacity. The unit therefore accepts one atomic every 8/L cycles, 2 at
-L = 4 and 4 at L = 2.
+stream. A slice's ALU takes 8/L cycles per sector. Every 1RW macro sees
+exactly two accesses per op (the request buffer a write and a fetch, each
+data macro a write and a commit read), and the op table read port at most
+two, so at L = 4 the ALU and the macros all reach full occupancy at 2 cycles
+per op. The two link ports and the L2 read and write channels each carry one
+transfer per op, half their capacity. The unit therefore accepts one atomic
+every 8/L cycles, 2 at L = 4 and 4 at L = 2.
 
 At 2 cycles per op, the 64 request-buffer entries sustain the rate while an
 entry lives up to 128 cycles from ingress to its last fetch, and the 128
@@ -351,11 +350,11 @@ tap on the register tree at the first level, counted up from the SRAM, that
 gives the lead at both corners with 5 ps kept for repair. At the top an SRAM
 can lie several hundred um from that level, so its feed has a repeater every
 100 um and delay buffers beside the tap bring the lead to within one buffer
-of 30 ps; a single feed buffer on the long wire made request-buffer bank 0
-247 ps early with global-route parasitics (run r12). The macros have 4,024 input pins (1,344 in the top, 670 in
-each partition). The 384 write-mask pins of the register files are tied
-high, so 3,640 pins need the margin. These figures rest on the typical-only
-views and are estimates.
+of 30 ps. A single feed buffer on the long wire made request-buffer bank 0
+247 ps early with global-route parasitics (run r12). The macros have 4,024
+input pins (1,344 in the top, 670 in each partition). The 384 write-mask
+pins of the register files are tied high, so 3,640 pins need the margin.
+These figures rest on the typical-only views and are estimates.
 
 The top's tree clocks each partition ahead of the top's registers by the
 partition's own mean insertion delay, so that the registers on both sides of
@@ -438,15 +437,15 @@ west end.
 Crossbar pins are on the north edge, ordered by lane so that sector s lies
 above partition s, with ``clk`` and ``rst_n`` at its centre. Each sector's
 request and return data flops and its lanes' mask flops sit under their own
-pins, in the third to sixth rows below the north edge, since the crossbar
-leaves 361 ps for the pin, the port buffer and the wire; the two rows at the
+pins, in the third to sixth rows below the north edge, because the crossbar
+leaves 361 ps for the pin, the port buffer and the wire. The two rows at the
 edge hold the port buffers. Placement puts each flop at its pin's x before
-global placement and holds it there through it; the ten sector-hash flops
-sit in the same way under the centre of the address pins. (Until run r16a a
-12 um band per sector bounded these flops in y only, and one settled 147 um
-from its pin.) AHB-Lite pins
-are on the west edge and the test ports on the east edge. Pins on the north
-and south edges use M5, and those on the west and east edges M4.
+global placement and holds it there throughout. The ten sector-hash flops
+are placed in the same way under the centre of the address pins. (Until run
+r16a a 12 um band per sector bounded these flops in y only, and one settled
+147 um from its pin.) AHB-Lite pins are on the west edge and the test ports
+on the east edge. Pins on the north and south edges use M5, and those on the
+west and east edges M4.
 
 Inside a partition the new-data macro sits on the west edge (MY) and the
 old-data macro on the east edge (R0), each mid-height with about 8 um of rows
@@ -503,10 +502,10 @@ pins. The top's north edge carries 1,111 request pins, 1,044 return pins,
 
 About 2,050 wires cross each cut between partition spans in the strip (1,024
 per butterfly and some control). Counting the horizontal layers M4 and M6
-only, and leaving M2 to local wiring, a cut that passes above a request-buffer
-macro offers 93 um of M4 (1,941 tracks) and 140 um of M6 (2,187 tracks),
-4,128 in all, so the butterflies need about half of them. The 62 um strip of
-the first plan offered 1,286, less than the wires. The top global route
+only, and leaving M2 to local wiring, a cut that passes above a
+request-buffer macro offers 93 um of M4 (1,941 tracks) and 140 um of M6
+(2,187 tracks), 4,128 in all, so the butterflies need about half of them. A
+62 um strip would offer 1,286, less than the wires. The top global route
 confirms this figure.
 
 
@@ -519,8 +518,7 @@ rows and adds M7, M8 and M9 straps. Macro grids join the top's M7 to each
 partition's M6 and add straps over the SRAMs. M8 and M9 carry only
 power. The top is fed from an assumed bump array at a 50 um pitch for each
 rail, 72 VDD and 68 VSS bumps over the die, each bump modelled as points on
-the M9 straps under its pad. The top power grid section below gives the
-grid and its arithmetic.
+the M9 straps under its pad (see Top power grid).
 
 The static IR limit of 3% is split into 0.5% inside a partition and 2.5% in
 the top, because the drops of the two levels add, and a partition fed over
@@ -565,8 +563,8 @@ its centre, so about 2 mA on each side runs through 5 um of the 0.288 um M6
 pin (1.32 ohm/um, 6.8 and 7.5 ohm). That segment alone gives 14 to 17 mV of
 the 23.6 mV that sign-off reads at u_slice2. The op tables read 22 mV, because
 their current also enters at the pin centres and their 0.12 um M5 straps
-(3.86 ohm/um) reached M6 only every 10.8 um. The path from a bump to one VDD pin centre of u_slice2, at
-3.8 mA a pin, is:
+(3.86 ohm/um) reached M6 only every 10.8 um. The path from a bump to one
+VDD pin centre of u_slice2, at 3.8 mA a pin, is:
 
 =================================  ========================  ========================
 Segment                            r13c                      This grid
@@ -611,13 +609,14 @@ straps follow the floorplan.
 
 The M7 pair on a partition's centre line lands V6 arrays 0.31 um from each
 pin centre, and the M8 straps run right beside each pin pair, so the V6, V7
-and V8 arrays that serve a pin lie within about 0.5 um of each other. The op-table macros get M5 at 1.35 um, M6
-at 3.072 um and an M7 pair on their centre line, and their grids have no
-side halo because the two macros abut. The V6 and V8 arrays keep the cut
-pitches of 0.078 um and 0.114 um that the deck needs.
+and V8 arrays that serve a pin lie within about 0.5 um of each other. The
+op-table macros get M5 at 1.35 um, M6 at 3.072 um and an M7 pair on their
+centre line, and their grids have no side halo because the two macros abut.
+The V6 and V8 arrays keep the cut pitches of 0.078 um and 0.114 um that the
+deck needs.
 
-The bump array is unchanged: VDD bumps at (25 + 50i, 25 + 50j) um and VSS
-bumps at (50i, 50j) um, each with a 16 um pad. A bump is written as four
+The bump array is unchanged, with VDD bumps at (25 + 50i, 25 + 50j) um and
+VSS bumps at (50i, 50j) um, each with a 16 um pad. A bump is written as four
 points on each M9 strap of its net whose centre lies under the pad, which
 is two or three straps here, so sign-off gets 704 VDD and 736 VSS feed
 points (576 and 544 in r13c).
@@ -671,9 +670,9 @@ model holds one slice cycle by cycle: header queue, busy bits, park
 buffer, release bypass, outstanding reads and commits, at 2 or 3 lock
 indices. Both check ownership of each lock index, returned data against
 arrival order, same-sector order, return after every write of the op, and
-deadlock. ``model/README.rst`` lists their sizes, state counts and what they
-leave out (lanes, strobes, opcodes other than ADD and XCHG, resets in
-mid-traffic, the AHB-Lite side).
+deadlock. The models' own document, Protocol models, lists their sizes,
+state counts and what they leave out (lanes, strobes, opcodes other than ADD
+and XCHG, resets in mid-traffic, the AHB-Lite side).
 
 The models fixed these rules, which the RTL follows:
 
@@ -726,19 +725,22 @@ Each measured figure names the run in ``runs/`` that gave it.
      - 53.2% at the start and 58.9% placed (run r07)
    * - Top global route overflow
      - none
-     - None on the top's clock-tree database, after its layer reservation and
-       the partitions' scan buffers were fixed (run r12); 3,986 tracks before
+     - None on the top's clock-tree database after its layer reservation and
+       the partitions' scan buffers were fixed, against 3,986 tracks before
+       (run r12)
    * - Hold buffers at SRAM inputs, per level
      - at most 2 per input
-     - Partition: 5,305 at the tree, 438 after global route and 204 in the ECO, for 670 SRAM inputs and 6,767 scan links (runs r07, r11); top: 4,908 at the tree and 425 after global route (runs r09c, r12)
+     - Partition 5,305 at the tree, 438 after global route and 204 in the
+       ECO, for 670 SRAM inputs and 6,767 scan links (runs r07, r11). Top
+       4,908 at the tree and 425 after global route (runs r09c, r12).
    * - Static IR drop, partition and top
      - 0.5% and 2.5%
-     - Partition 0.367% after the ECO's straps over the lock table (run r11b;
-       0.544% before, run r07); top not yet run
+     - Partition 0.367% after the ECO's straps over the lock table (run
+       r11b), against 0.544% before (run r07). Top not yet run.
    * - SLVT share, partition and top
      - at most 25%
-     - Partition 2.43% of instances, 2.02% of cell area (run r11b); top not
-       yet reported
+     - Partition 2.43% of instances, 2.02% of cell area (run r11b). Top not
+       yet reported.
    * - ``cycles_per_atomic``, ``commit_loop_cycles``
      - 2.0 and 9
      - 2.000 and 9 (run r04 and every later bench run)
@@ -766,8 +768,8 @@ the change below, which the top's timing report required.
        setup -143.3 ps at SS at 642 endpoints, 618 of them from the line
        address through the hash's five XOR levels and the select fanout
        of 1,024 butterfly muxes to the request-buffer write data. The
-       registered values equal the old combinational ones in every cycle;
-       an assertion in the ingress checks that. The address inputs now
+       registered values equal the old combinational ones in every cycle,
+       and an assertion in the ingress checks that. The address inputs now
        pass the five XOR levels before the hash registers, within the
        crossbar's 361 ps (run r15a: 55.7 ps to spare on the address
        inputs, with up to four hold buffers in their paths).
