@@ -31,6 +31,50 @@ puts "final: $renamed nets renamed apart from instances of the same name"
 # Keep to four threads
 set_thread_count [expr {min($::env(NUM_THREADS), 4)}]
 
+# Give the driver of each top net over the slew limit the next faster flavour of its cell. The flavours
+# of a cell differ only in their threshold-voltage layers, so its wires stay as routed. Run r18a's ECO left
+# one pin at 0.3218 ns against 0.32 ns, behind a BUFx3_ASAP7_75t_R that drove 150 um of wire.
+if {[dict get {asu_slice 0 asu_top 1} $level]} {
+    set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+    set slew_spef $level_dir/6_final_slew.spef
+    set eco_db [expr {[info exists ::env(INPUT)] && $::env(INPUT) ne "" ? $::env(INPUT) : "$level_dir/6_eco.odb"}]
+    exec env INPUT=$eco_db SPEF=$slew_spef openroad -no_init -no_splash -exit \
+        -threads [expr {min($::env(NUM_THREADS), 4)}] $flow_dir/scripts/extract.tcl >@ stdout 2>@ stderr
+    foreach corner {slow fast} {
+        read_spef -corner $corner $slew_spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set swapped 0
+    report_check_types -max_slew -violators > $reports/final_slew_repair.txt
+    set channel [open $reports/final_slew_repair.txt]
+    set slew_report [read $channel]
+    close $channel
+    foreach line [split $slew_report \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] \
+            -filter "direction==output"] 0]
+        if {$driver eq ""} {
+            puts "final: $pin_name over the slew limit, driven by a port"
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+            puts "final: $pin_name over the slew limit, driver [$inst getName] ($master) has no faster flavour"
+            continue
+        }
+        set faster [[ord::get_db] findMaster $stem[dict get {R L L SL} $flavour]]
+        $inst swapMaster $faster
+        incr swapped
+        puts "final: $pin_name over the slew limit, driver [$inst getName] $master -> [$faster getName]"
+    }
+    puts "final: $swapped slew drivers given a faster flavour"
+}
+
 # Print each step with its run time
 set started [clock seconds]
 set step_started $started
