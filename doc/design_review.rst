@@ -346,8 +346,10 @@ lines and the figures before and after.
        the top when the first leaves a setup, hold or slew miss.
      - Run r17a sign-off: setup -98.8 ps at SS at 54 request-buffer
        write-data endpoints, on BUFx2 wire buffers of the second round;
-       3 pins at up to 0.3418 ns. The ECO's slew repair now leaves BUFx2
-       out, not yet run (open, record ``runs/r17_top_pins.rst``)
+       3 pins at up to 0.3418 ns. Run r18a, whose slew repair leaves
+       BUFx2 out: one pin at 0.3218 ns after the second round, taken by
+       the finish stage's faster flavour for its driver (record
+       ``runs/r18_top_memory_clocks.rst``)
    * - C17
      - Run r16a's sign-off: clock slew 73.4 ps at TT at 10 hclk register
        clock pins; their leaf driver stood 100 um away, kept there by the
@@ -355,6 +357,23 @@ lines and the figures before and after.
      - The route stage moves a leaf driver with the dummy loads on its net.
      - Run r17a: the three hclk leaf drivers moved 103 to 109 um to their
        registers; sign-off clocks passes (clock slew and port skew)
+   * - C18
+     - Run r17a's routed database: request-buffer banks 0 and 3 clocked
+       at 590 and 577 ps at SS against writers from 642 to 688 ps, their
+       write data 82.7 and 71.0 ps short, with over 120 ps of hold at FF
+       on their inputs and over 600 ps of setup on their outputs. The tree
+       stage sets a memory's lead over its earliest writer, but the
+       crossbar request flops are clocked near the mean for the port
+       budgets.
+     - The ECO clocks a memory later, a BUFx4 at a time, where its writers
+       miss setup at SS, while its inputs keep 25 ps of hold and its
+       outputs 50 ps of setup.
+     - Run r18a: banks 0 and 3 five buffers each (+30.8 and +33.4 ps
+       before repair), op table half 1 one; the finish stage read
+       +14.3 ps at SS and +5.0 ps at FF after the second round, and
+       sign-off passes (run r18b). The two banks now miss the SRAM clock
+       lead of R19 (-79.7 and -66.3 ps at SS, own layout report), which
+       stays open (record ``runs/r18_top_memory_clocks.rst``)
 
 
 Runs

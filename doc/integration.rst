@@ -356,9 +356,11 @@ estimates:
 Known limits
 ============
 
-* The partition is signed off, and the top is not. Its sign-off run
-  (r13c) misses setup, hold, static IR drop and slew. The project status
-  table gives the targets against the figures measured so far.
+* Both levels pass sign-off (the partition in run r11b, the top in run
+  r18b). Two own checks of the top fail on run r18b: the SRAM clock lead
+  of request-buffer banks 0 and 3, and flat timing (setup -1.6 ps at SS,
+  hold -7.8 ps at FF). The project status table gives the targets against
+  the figures measured so far.
 * One hot line completes one op every λ + 16 cycles, where λ is the L2 read
   latency, and different lines with the same 6-bit lock index serialize in a
   slice.

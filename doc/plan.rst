@@ -629,8 +629,8 @@ VSS, as sign-off does. On this grid it reads 1.41% (9.9 mV) on VDD and 1.42%
 (9.9 mV) on VSS. The worst points move to the top's rows under the north
 pins, which read 11.3 mV in r13c and are fed by the M5 and M6 straps alone.
 The partitions read 2.3 mV (VDD) and 2.4 mV (VSS), the op tables 2.4 mV and
-the request buffers 3.8 mV. A sign-off run on the rebuilt top replaces these
-figures.
+the request buffers 3.8 mV. Sign-off on the rebuilt top read 2.06% on VDD
+and 1.75% on VSS in run r16a, and 1.97% and 2.05% in run r17a.
 
 The grid takes this share of the signal tracks, counting a track as taken
 where a wire of minimum width on it would break the spacing to a strap. M8
@@ -732,15 +732,17 @@ Each measured figure names the run in ``runs/`` that gave it.
      - at most 2 per input
      - Partition 5,305 at the tree, 438 after global route and 204 in the
        ECO, for 670 SRAM inputs and 6,767 scan links (runs r07, r11). Top
-       4,908 at the tree and 425 after global route (runs r09c, r12).
+       4,908 at the tree and 425 after global route (runs r09c, r12), and
+       5,574 and 77 with the crossbar flops under their pins (run r17a).
    * - Static IR drop, partition and top
      - 0.5% and 2.5%
      - Partition 0.367% after the ECO's straps over the lock table (run
-       r11b), against 0.544% before (run r07). Top not yet run.
+       r11b), against 0.544% before (run r07). Top 1.97% on VDD and
+       2.05% on VSS at sign-off (run r17a).
    * - SLVT share, partition and top
      - at most 25%
-     - Partition 2.43% of instances, 2.02% of cell area (run r11b). Top not
-       yet reported.
+     - Partition 2.43% of instances, 2.02% of cell area (run r11b). Top
+       4.33% of instances (run r16a).
    * - ``cycles_per_atomic``, ``commit_loop_cycles``
      - 2.0 and 9
      - 2.000 and 9 (run r04 and every later bench run)

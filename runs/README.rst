@@ -74,6 +74,10 @@ r17a   asu_top    3a36661       route (DR)    --       --      --      --       
 r17a   asu_top    3a36661       ECO round 1   -64.1    --      +2.3    0         0     --     r17_top_pins.rst
 r17a   asu_top    3a36661       ECO, finish   -98.8    -2.18   +4.9    0         0     --     r17_top_pins.rst
 r17a   asu_top    3a36661       sign-off      -98.8    -2.18   +3.0    0         0     9,132  r17_top_pins.rst
+r18a   asu_top    3a36661       ECO round 1   -1.5     -0.00   +2.3    0         0     --     r18_top_memory_clocks.rst
+r18a   asu_top    3a36661       ECO, finish   +14.3    0.0     +5.0    0         0     --     r18_top_memory_clocks.rst
+r18a   asu_top    3a36661       sign-off      +12.0    0.0     +3.7    0         0     9,131  r18_top_memory_clocks.rst
+r18b   asu_top    3a36661       sign-off      +12.0    0.0     +3.7    0         0     9,131  r18_top_memory_clocks.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and
@@ -135,3 +139,15 @@ port flops under their pins and the ECO's second round (flow of commit
 row is the first round's own extracted report, its last row sign-off's. Its
 pictures are not committed: the top's pictures stay r16a's, whose figures are
 the top's best.
+
+Run r18a reruns the top's ECO and finish from run r17a's routed database
+with the memory clock delays (flow of commit 9f6f8cc, RTL of commit
+3a36661, partition views of run r13). Its ECO round 1 row is the finish
+stage's reading of the first round's database (the round's own report read
+-34.9 ps); its second round was run by hand with the committed script
+after the ``make`` run was stopped (see the record). Its sign-off row is
+the first sign-off, before the finish stage's slew fix; row r18b is the
+sign-off of the same ECO database finished with that fix (flow of commit
+af38ff6). ``asu_top_final.png`` is now r18b's routed top, and
+``asu_top_place.png`` the placement density of run r17a, which runs r18a
+and r18b reuse.

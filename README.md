@@ -7,53 +7,53 @@ slice that owns it, and returns the old values once every sector has been writte
 as a top level, `asu_top`, with four copies of one hardened partition, `asu_slice`, and 18 SRAM macros, on the
 yield-approved cell list that a script derives from the installed Liberty.
 
-![asu_top placed (run r16a), cell density with the four partitions along the south edge](runs/asu_top_place.png)
+![asu_top placed (run r17a, reused by r18a), cell density with the four partitions along the south edge](runs/asu_top_place.png)
 
 ![asu_slice, routed and signed off](runs/asu_slice_final.png)
 
-![asu_top routed (run r16a), not signed off](runs/asu_top_final.png)
+![asu_top routed (run r18b)](runs/asu_top_final.png)
 
-![asu_top static IR drop at sign-off (run r16a)](runs/asu_top_ir_r16a.png)
+![asu_top static IR drop at sign-off (run r18b)](runs/asu_top_ir_r18b.png)
 
-**Status: the partition is signed off; the top is not.** RTL freeze is declared at commit 00ebd08; one change to
-the top's ingress followed it (the design plan, RTL freeze), and the partition's sources are unchanged. The
-partition `asu_slice` is built through `make` to GDS, and its full `signoff run signoff/asu_slice.toml` gives
-**SIGNOFF PASS** (run r11b, figures in `runs/signoff.csv`; repeated on the same GDS in run r16 with 29 checks
-passed and the same figures). The top's best figures are still those of run r16a (record
-`runs/r16_top_hash.rst`, **SIGNOFF FAIL**: setup -39.8 ps at SS at 10 crossbar-input endpoints, clock slew 73.4 ps
-at TT at 10 pins, 4 pins over the slew limit). Its last full `signoff run signoff/asu_top.toml` is that of run
-r17a (record `runs/r17_top_pins.rst`), which puts the crossbar port flops under their pins: **SIGNOFF FAIL** with
-setup -98.8 ps at SS at 54 of 14,165 endpoints, all request-buffer write data, on BUFx2 wire buffers that the
-ECO's second round added, and 3 pins over the 0.32 ns slew limit (0.3418 ns); both stand open in
-`signoff/pending`. The crossbar inputs and outputs now pass, the clocks check passes (clock slew and port skew),
-hold passes at every corner, and rtl, structure, crossings, equiv, gatesim, mutants, lvs, grid and ir pass. The
-check `record` fails because `runs/signoff.csv` still holds run r13c's figures. The ECO's slew repair now leaves
-BUFx2 out, which no run has tried yet. The own checks were not run on r17a's databases; on r16a's every one
-passed but flat timing (-39.8 ps at SS, +2.4 ps hold at FF), which stands open in `signoff/pending`. The table
-below gives each target against its measured figure and the run that gave it; `runs/README.rst` has the table of
-runs.
+**Status: both levels pass sign-off; two own checks of the top fail.** RTL freeze is declared at commit 00ebd08; one change to the top's ingress followed it (the
+design plan, RTL freeze), and the partition's sources are unchanged. The partition `asu_slice` is built through
+`make` to GDS, and its full `signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (run r11b, figures in
+`runs/signoff.csv`; repeated on the same GDS in run r16 with 29 checks passed and the same figures). The top's full `signoff run signoff/asu_top.toml` gives **SIGNOFF PASS** on run r18b (record
+`runs/r18_top_memory_clocks.rst`, figures in `runs/signoff.csv`): setup +12.0 ps at SS, hold +3.7 ps at FF, no pin
+over the slew limit, clock slew 52.6 ps at TT, port skew 45.7 ps at SS, static IR drop 1.97% on VDD and 2.05% on
+VSS. Two of the project's own checks fail on that database and stand open in `signoff/pending`: the layout report,
+because the ECO clocked request-buffer banks 0 and 3 later than their earliest writers (lead -79.7 and -66.3 ps at
+SS against the target of at least 25 ps) to meet setup on their write data, and flat timing, with setup -1.6 ps at SS
+at one endpoint and hold -7.8 ps at FF at 341 endpoints, worst on L2 read data into the partitions.
+
+The top's database is not yet the output of one `make signoff` from a clean checkout. Run r18a reran the top's ECO
+from run r17a's routed database: its first round ran in `make`, and its second round was run by hand with the
+committed script (6 threads instead of 12) after the `make` run had been stopped for time, and was then put in
+place as the stage's output. Script edits that leave the partition's stages unchanged were followed by renewing
+the partition's stage hashes by hand (record `runs/r18_top_memory_clocks.rst`). The table below gives each target
+against its measured figure and the run that gave it; `runs/README.rst` has the table of runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +20.0 ps (sign-off); top: -39.8 ps at 10 crossbar-input endpoints in r16a, -98.8 ps at 54 request-buffer write-data endpoints in r17a (sign-off, extracted) (missed) | r11b, r16a, r17a |
-| Hold at FF | 0 ps | partition +4.0 ps (sign-off, after the ECO; -3.4 ps before it); top +2.4 ps (r16a, sign-off and flat timing), +3.0 ps (r17a, sign-off) | r11b, r16a, r17a |
-| SRAM clock lead (R19) | 25 ps | partition 27.9 ps or more at FF; top 31.4 ps or more at FF, extracted (own layout reports) | r11b, r16a |
-| Clock skew at partition port registers | 55.6 ps | partition: sign-off clocks PASS; top port registers 46.6 ps at SS and clock slew 53.0 ps at TT against 60 ps (sign-off clocks items pass; r16a 52.2 ps and 73.4 ps) | r11b, r17a |
+| Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +20.0 ps (sign-off); top: +12.0 ps (sign-off, extracted); flat timing -1.6 ps at 1 endpoint (missed) | r11b, r18b |
+| Hold at FF | 0 ps | partition +4.0 ps (sign-off, after the ECO; -3.4 ps before it); top +3.7 ps (sign-off); flat timing -7.8 ps at 341 endpoints (missed) | r11b, r18b |
+| SRAM clock lead (R19) | 25 ps | partition 27.9 ps or more at FF; top: banks 0 and 3 -79.7 and -66.3 ps at SS, -37.1 and -27.8 ps at FF (missed, clocked later by the ECO), the others 33.1 ps or more at FF (own layout report) | r11b, r18b |
+| Clock skew at partition port registers | 55.6 ps | partition: sign-off clocks PASS; top port registers 45.7 ps at SS and clock slew 52.6 ps at TT against 60 ps (sign-off clocks PASS) | r11b, r18b |
 | Setup / hold uncertainty | 30 / 8 ps | in both SDCs, checked by sign-off (sdc PASS) | r05, r07 |
 | Crossbar budgets | 720 ps in and out | in the SDC, `--early` sdc PASS | r05 |
 | L2 budgets | 390 ps in and out (420 inside the partition) | in the SDCs, sign-off sdc PASS on the partition | r05, r07 |
 | AHB-Lite budgets | 50% of 3.333 ns | in the SDC, `--early` sdc PASS | r05 |
 | Sustained rate (`cycles_per_atomic`) | 2.0 | 2.000 | r04 |
 | Commit loop (`commit_loop_cycles`) | 10 | 9 | r04 |
-| Banned cells | 0 at each level | 0 at both levels (own cell report on the final databases) | r11b, r16a |
-| SLVT share | 25% at each level | partition 2.43%, top 4.33% of instances | r11b, r16a |
+| Banned cells | 0 at each level | 0 at both levels (own cell report on the final databases) | r11b, r18b |
+| SLVT share | 25% at each level | partition 2.43%, top 5.27% of instances (6.44% of cell area) | r11b, r18b |
 | Partition starting utilization | 54% | 53.2% at the floorplan | r07 |
 | Channels between partitions | 12 um at most | 10.37 um | r03 |
 | Static IR drop, partition | 0.5% | 0.367% (sign-off; 0.544% before the ECO's straps) | r11b |
-| Static IR drop, top | 2.5% | 2.06% VDD, 1.75% VSS (r16a); 1.97% VDD, 2.05% VSS (r17a) (sign-off; r13c 3.37% and 3.59% with the old grid) | r16a, r17a |
+| Static IR drop, top | 2.5% | 1.97% VDD, 2.05% VSS (sign-off; r13c 3.37% and 3.59% with the old grid) | r18b |
 | Coverage | 90% of lines and branches | sign-off coverage PASS (100% and 100% in run r07) | r11b |
 | Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,113 final | r07, r11b |
-| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final | r13c, r14a, r15a, r16a, r17a |
+| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final | r13c, r14a, r15a, r16a, r17a, r18b |
 | Top global route overflow (R8) | none | 0 tracks (3,986 before the fixes of r12) | r12, r13 |
 
 ## What you need
@@ -95,10 +95,10 @@ final databases `tests/scan/run.sh` (a pattern flushed through every chain of bo
 instances and SLVT share), `flow/scripts/layout_report.tcl` (utilization, channels, skew, insertion delay, SRAM
 clock leads) `flow/scripts/flat_timing.tcl` (flat timing across the hierarchy in sta) and `flow/scripts/power_sources.sh check`
 (the committed bump feed points of the top, `signoff/asu_top.power.toml`, against its grid). `make own-checks` runs
-them. On the final databases of run r16a every one passed but flat timing, which counts the port budgets over the
-top's registers, as sign-off does, and reads setup -39.8 ps at SS and hold +2.4 ps at FF (the fast corner then run by
-itself; the target now times both corners before it fails); it stands open in `signoff/pending`. The own checks
-were not run on run r17a's databases.
+them. On the final databases of run r18b the scan flush, the four-state run, both cell reports, the
+partition's layout report and the power-sources check pass; the top's layout report fails the SRAM clock lead of
+request-buffer banks 0 and 3, and flat timing fails with setup -1.6 ps at SS and hold -7.8 ps at FF. Both stand open
+in `signoff/pending`.
 
 ## Documents
 
