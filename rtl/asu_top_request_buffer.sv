@@ -36,6 +36,27 @@ module asu_top_request_buffer
   logic [ENTRY_BITS-1:0]            pool_first;
   logic                             refill;
   logic [3:0]                       bank_backlog;
+  logic [3:0]                       write_q;
+  logic [3:0][ENTRY_BITS-1:0]       write_entry_q;
+  logic [3:0][SECTOR_BITS-1:0]      write_data_q;
+
+  // Register each bank's write beside the bank, which then writes one cycle after the ingress accepts. The
+  // write data come from ingress registers that span the die under their crossbar pins, too far to reach a
+  // bank that is clocked ahead of its writers in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= '0;
+    end else begin
+      write_q <= bank_write;
+    end
+  end
+
+  // Load the data and entry every cycle, since only write_q qualifies them. An enable from the accept logic
+  // would fan out to every bit beside the bank (-130 ps at placement in a trial with one).
+  always_ff @(posedge clk) begin
+    write_entry_q <= {4{free_entry}};
+    write_data_q <= bank_data;
+  end
 
   // Banks and their fetch queues
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
@@ -44,7 +65,7 @@ module asu_top_request_buffer
       .rst_n        (rst_n),
       .request_valid(fetch_valid[bank]),
       .request_entry(fetch_entry[bank]),
-      .bank_busy    (bank_write[bank]),
+      .bank_busy    (write_q[bank]),
       .read         (bank_read[bank]),
       .read_entry   (bank_read_entry[bank]),
       .backlog      (bank_backlog[bank])
@@ -52,10 +73,10 @@ module asu_top_request_buffer
 
     asu_sram_64x256 u_bank (
       .clk       (clk),
-      .enable    (bank_write[bank] || bank_read[bank]),
-      .write     (bank_write[bank]),
-      .addr      (bank_write[bank] ? free_entry : bank_read_entry[bank]),
-      .write_data(bank_data[bank]),
+      .enable    (write_q[bank] || bank_read[bank]),
+      .write     (write_q[bank]),
+      .addr      (write_q[bank] ? write_entry_q[bank] : bank_read_entry[bank]),
+      .write_data(write_data_q[bank]),
       .read_data (operand_data[bank])
     );
   end
@@ -154,5 +175,12 @@ module asu_top_request_buffer
 
   // Credits guarantee an entry for every allocation
   assert property (@(posedge clk) disable iff (!rst_n) !(allocate && !free_valid));
+
+  // A slice never fetches an entry before its sector is written, so no read meets the entry being
+  // allocated in the cycle before its delayed write
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_write_order
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(bank_read[bank] && bank_write[bank] && bank_read_entry[bank] == free_entry));
+  end
 
 endmodule

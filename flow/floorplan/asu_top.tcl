@@ -115,6 +115,29 @@ dict for {sector span} $sector_spans {
         "^u_(?:(?:ingress\\.request_data|return\\.xbar_rsp_data)\\\[(?:[join $bits |])\\\]|ingress\\.mask\\\[(?:[join $lanes |])\\\])_reg\$" \
         [lindex $span 0] [expr {$core_top - $north_band}] [lindex $span 1] $core_top]
 }
+# Keep each request-buffer bank's write registers in a band beside the bank's pins, so that the bank can be
+# clocked ahead of them. Their data cross the die from the north bands in the cycle before, where the bank
+# itself had to be clocked after the north bands to meet setup (runs r18 and r19). Synthesis flattens the
+# per-bank arrays, so bank k holds data bits 256k to 256k+255 and entry bits 6k to 6k+5.
+set bank_band 8.0
+set bank_gap 1.08
+set bank_height 46.8
+for {set slice 0} {$slice < 4} {incr slice} {
+    set bank_x [expr {$core_left + $slice * $slice_pitch + round($buffer_x_offset / $site_width) * $site_width}]
+    set data_bits {}
+    for {set bit [expr {256 * $slice}]} {$bit < 256 * ($slice + 1)} {incr bit} {
+        lappend data_bits $bit
+    }
+    set entry_bits {}
+    for {set bit [expr {6 * $slice}]} {$bit < 6 * ($slice + 1)} {incr bit} {
+        lappend entry_bits $bit
+    }
+    lappend register_bands [list bank_write$slice \
+        "^u_request_buffer\\.(?:write_data_q\\\[(?:[join $data_bits |])\\\]|write_entry_q\\\[(?:[join $entry_bits |])\\\]|write_q\\\[$slice\\\])_reg\$" \
+        [expr {$bank_x - $macro_halo - $bank_gap - $bank_band}] $buffer_y [expr {$bank_x - $macro_halo - $bank_gap}] \
+        [expr {$buffer_y + $bank_height}]]
+}
+
 lappend pin_groups [list top [expr {$die_centre - $control_span}] [expr {$die_centre - 1.0}] list $request_control]
 lappend pin_groups [list top [expr {$die_centre - 1.0}] [expr {$die_centre + 1.0}] list {clk rst_n}]
 lappend pin_groups [list top [expr {$die_centre + 1.0}] [expr {$die_centre + $control_span}] list $return_control]

@@ -117,9 +117,95 @@ proc anchor_port_registers {block first_row} {
         [llength $anchors] [expr {$farthest / double($dbu)}]]
     return [lmap anchor $anchors {lindex $anchor 1}]
 }
+# Put each request-buffer bank's write registers beside the bank, at the height of the pin that each drives,
+# in columns west of the macro's keep-out, and hold them there through global placement. Their own band
+# holds them afterwards; as a region during global placement it diverged (GPL-0305), since the placer counts
+# the macro beside it into the region.
+proc anchor_bank_write_registers {block halo gap} {
+    set dbu [$block getDbUnitsPerMicron]
+    set by_name [dict create]
+    foreach inst [$block getInsts] {
+        dict set by_name [string map {\\ {}} [$inst getName]] $inst
+    }
+    set anchored {}
+    for {set bank 0} {$bank < 4} {incr bank} {
+        set macro_name "u_request_buffer.gen_bank\[$bank\].u_bank.u_macro"
+        if {![dict exists $by_name $macro_name]} {
+            error "place: no request-buffer bank $macro_name"
+        }
+        set macro [dict get $by_name $macro_name]
+        set box [$macro getBBox]
+        set edge [expr {[$box xMin] - round(($halo + $gap) * $dbu)}]
+
+        # Pair each write register with the bank pin that it drives
+        set pairs {}
+        for {set bit 0} {$bit < 256} {incr bit} {
+            lappend pairs "u_request_buffer.write_data_q\[[expr {256 * $bank + $bit}]\]_reg" "wd_in\[$bit\]"
+        }
+        for {set bit 0} {$bit < 6} {incr bit} {
+            lappend pairs "u_request_buffer.write_entry_q\[[expr {6 * $bank + $bit}]\]_reg" "addr_in\[$bit\]"
+        }
+        lappend pairs "u_request_buffer.write_q\[$bank\]_reg" we_in
+
+        # Rows beside the bank, each filled from the keep-out westwards
+        set rows {}
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] < [$box yMin] || [$row_box yMax] > [$box yMax] || [$row_box xMin] >= $edge
+                    || [$row_box xMax] < $edge} {
+                continue
+            }
+            lappend rows [list [$row_box yMin] [$row_box xMin] [$row getOrient] [[$row getSite] getWidth] \
+                [[$row getSite] getHeight]]
+        }
+        if {![llength $rows]} {
+            error "place: no rows beside $macro_name"
+        }
+        set filled [lmap row $rows {set edge}]
+        foreach {register pin} $pairs {
+            if {![dict exists $by_name $register]} {
+                error "place: no write register $register"
+            }
+            set inst [dict get $by_name $register]
+            set iterm [$macro findITerm $pin]
+            if {$iterm eq "NULL"} {
+                error "place: no pin $pin on $macro_name"
+            }
+            set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+            set width [[$inst getMaster] getWidth]
+            set chosen -1
+            for {set index 0} {$index < [llength $rows]} {incr index} {
+                lassign [lindex $rows $index] y left orient site height
+                set place [expr {$left + (([lindex $filled $index] - $width - $left) / $site) * $site}]
+                if {$place < $left} {
+                    continue
+                }
+                set cost [expr {abs($y + $height / 2 - $pin_y) + ($edge - $place)}]
+                if {$chosen < 0 || $cost < $best_cost} {
+                    set chosen $index
+                    set best_cost $cost
+                    set best_place $place
+                }
+            }
+            if {$chosen < 0} {
+                error "place: no room beside $macro_name for $register"
+            }
+            lassign [lindex $rows $chosen] y left orient site height
+            lset filled $chosen $best_place
+            $inst setOrient $orient
+            $inst setLocation $best_place $y
+            $inst setPlacementStatus LOCKED
+            lappend anchored $inst
+        }
+    }
+    puts "place: [llength $anchored] request-buffer write registers put beside their banks"
+    return $anchored
+}
+
 set anchored {}
 if {[dict get {asu_slice 0 asu_top 1} $level]} {
     set anchored [anchor_port_registers $block 2]
+    lappend anchored {*}[anchor_bank_write_registers $block $macro_halo $bank_gap]
 }
 
 # Put the register banks back into their bands, since scan replacement rebuilds every flop. A band whose
