@@ -102,19 +102,24 @@ for {set sector 0} {$sector < 4} {incr sector} {
 # missed by 150 ps after the tree in a trial of run r13.
 set north_band 12.0
 set register_bands {}
-dict for {sector span} $sector_spans {
+
+# Return the bit indices of word k of a flattened array of words of the given width
+proc word_bits {word width} {
     set bits {}
-    for {set bit [expr {256 * $sector}]} {$bit < 256 * ($sector + 1)} {incr bit} {
+    for {set bit [expr {$width * $word}]} {$bit < $width * ($word + 1)} {incr bit} {
         lappend bits $bit
     }
-    set lanes {}
-    for {set lane [expr {8 * $sector}]} {$lane < 8 * ($sector + 1)} {incr lane} {
-        lappend lanes $lane
-    }
+    return $bits
+}
+
+dict for {sector span} $sector_spans {
+    set bits [word_bits $sector 256]
+    set lanes [word_bits $sector 8]
     lappend register_bands [list north_sector$sector \
         "^u_(?:(?:ingress\\.request_data|return\\.xbar_rsp_data)\\\[(?:[join $bits |])\\\]|ingress\\.mask\\\[(?:[join $lanes |])\\\])_reg\$" \
         [lindex $span 0] [expr {$core_top - $north_band}] [lindex $span 1] $core_top]
 }
+
 # Keep each request-buffer bank's write registers in a band beside the bank's pins, so that the bank can be
 # clocked ahead of them. Their data cross the die from the north bands in the cycle before, where the bank
 # itself had to be clocked after the north bands to meet setup (runs r18 and r19). Synthesis flattens the
@@ -124,14 +129,8 @@ set bank_gap 1.08
 set bank_height 46.8
 for {set slice 0} {$slice < 4} {incr slice} {
     set bank_x [expr {$core_left + $slice * $slice_pitch + round($buffer_x_offset / $site_width) * $site_width}]
-    set data_bits {}
-    for {set bit [expr {256 * $slice}]} {$bit < 256 * ($slice + 1)} {incr bit} {
-        lappend data_bits $bit
-    }
-    set entry_bits {}
-    for {set bit [expr {6 * $slice}]} {$bit < 6 * ($slice + 1)} {incr bit} {
-        lappend entry_bits $bit
-    }
+    set data_bits [word_bits $slice 256]
+    set entry_bits [word_bits $slice 6]
     lappend register_bands [list bank_write$slice \
         "^u_request_buffer\\.(?:write_data_q\\\[(?:[join $data_bits |])\\\]|write_entry_q\\\[(?:[join $entry_bits |])\\\]|write_q\\\[$slice\\\])_reg\$" \
         [expr {$bank_x - $macro_halo - $bank_gap - $bank_band}] $buffer_y [expr {$bank_x - $macro_halo - $bank_gap}] \
