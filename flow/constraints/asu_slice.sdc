@@ -66,7 +66,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Budgets: top-facing ports 60% in and 70% out, L2 ports the top's 390 ps plus 30 ps for its port buffers,
-# test ports half the period, and every port half the period in shift
+# test ports half the period, and every port half the period in shift. L2 inputs also allow 15 ps each way for
+# where the partition's clock lands against the top's mean: L2 inputs come from top ports, not from top
+# registers that the top's tree balances against the partition, and flat timing of run r19a read the
+# partitions' registers 10.2 ps early and 10.8 ps late against the top's mean at SS, which left setup -1.8 ps
+# and hold -0.4 ps on l2_wr_ready
 if {$mode eq "shift"} {
     set top_input [expr {0.5 * $period}]
     set top_output [expr {0.5 * $period}]
@@ -76,6 +80,7 @@ if {$mode eq "shift"} {
     set top_output [expr {0.7 * $period}]
     set l2_delay 420
 }
+set l2_alignment [expr {$mode eq "shift" ? 0 : 15}]
 set test_delay [expr {0.5 * $period}]
 
 # Top-facing ports: headers, operand fetch and merge
@@ -93,8 +98,8 @@ set_output_delay {*}$outside -min 0 $top_outputs
 set l2_inputs [get_ports {l2_rd_req_ready l2_rd_data_valid l2_rd_data_data* l2_wr_ready}]
 set l2_outputs [get_ports {l2_rd_req_valid l2_rd_req_addr* l2_rd_data_ready l2_wr_valid l2_wr_addr* l2_wr_data*
     l2_wr_strb*}]
-set_input_delay {*}$outside -max $l2_delay $l2_inputs
-set_input_delay {*}$outside -min 0 $l2_inputs
+set_input_delay {*}$outside -max [expr {$l2_delay + $l2_alignment}] $l2_inputs
+set_input_delay {*}$outside -min [expr {-$l2_alignment}] $l2_inputs
 set_output_delay {*}$outside -max $l2_delay $l2_outputs
 set_output_delay {*}$outside -min 0 $l2_outputs
 

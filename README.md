@@ -44,7 +44,7 @@ target against its measured figure and the run that gave it; `runs/README.rst` h
 | Clock skew at partition port registers | 55.6 ps | partition: sign-off clocks PASS; top port registers 45.7 ps at SS and clock slew 52.6 ps at TT against 60 ps (sign-off clocks PASS) | r11b, r19a |
 | Setup / hold uncertainty | 30 / 8 ps | in both SDCs, checked by sign-off (sdc PASS) | r05, r07 |
 | Crossbar budgets | 720 ps in and out | in the SDC, `--early` sdc PASS | r05 |
-| L2 budgets | 390 ps in and out (420 inside the partition) | in the SDCs, sign-off sdc PASS on the partition | r05, r07 |
+| L2 budgets | 390 ps in and out (420 inside the partition) | in the SDCs, sign-off sdc PASS on the partition; the partition's L2 inputs also allow 15 ps each way for clock alignment (-max 435 ps, -min -15 ps) since run r20 | r05, r07 |
 | AHB-Lite budgets | 50% of 3.333 ns | in the SDC, `--early` sdc PASS | r05 |
 | Sustained rate (`cycles_per_atomic`) | 2.0 | 2.000 | r04 |
 | Commit loop (`commit_loop_cycles`) | 10 | 9 | r04 |
