@@ -95,7 +95,9 @@ proc gate_loops {flops} {
     foreach flop $flops {
         dict lappend groups [clock_gate [[$flop findITerm CLK] getNet]] $flop
     }
-    set members {}
+
+    # Split each gate's flops into the westward lower half and the eastward upper half
+    set loops [dict create]
     foreach gate [lsort [dict keys $groups]] {
         set keyed {}
         foreach flop [dict get $groups $gate] {
@@ -104,11 +106,28 @@ proc gate_loops {flops} {
         }
         set keyed [lsort -integer -index 1 $keyed]
         set half [expr {[llength $keyed] / 2}]
-        foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] \
-                direction {-decreasing -increasing} {
-            foreach entry [lsort -integer $direction -index 0 $part] {
-                lappend members [lindex $entry 2]
-            }
+        set west [lsort -integer -decreasing -index 0 [lrange $keyed 0 [expr {$half - 1}]]]
+        set east [lsort -integer -increasing -index 0 [lrange $keyed $half end]]
+        dict set loops $gate [concat $west $east]
+    }
+
+    # Start with the loop that begins farthest east and end with the one that ends farthest east, next to
+    # the chain's ports. Taken by name, a loop that ended mid-die left the scan output 490 ps of wire from
+    # its port (run r20, -71.8 ps against half a period).
+    set gates [dict keys $loops]
+    if {[llength $gates] > 1} {
+        set starts [lmap gate $gates {list $gate [lindex [dict get $loops $gate] 0 0]}]
+        set first [lindex [lsort -integer -decreasing -index 1 $starts] 0 0]
+        set rest [lsearch -all -inline -exact -not $gates $first]
+        set ends [lmap gate $rest {list $gate [lindex [dict get $loops $gate] end 0]}]
+        set last [lindex [lsort -integer -decreasing -index 1 $ends] 0 0]
+        set gates [list $first {*}[lsearch -all -inline -exact -not $rest $last] $last]
+    }
+
+    set members {}
+    foreach gate $gates {
+        foreach entry [dict get $loops $gate] {
+            lappend members [lindex $entry 2]
         }
     }
     return $members
