@@ -459,6 +459,65 @@ specification supports, so no test was added.
        not kept.
 
 
+The partition's mutant check (run r20, with the same six survivors as the
+partition's earlier sign-off) passed its limits. Each was applied to an RTL copy outside the
+project, as closely as the mutated netlist allows, and run on the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Outcome
+   * - 3, ``asu_slice_lock.sv`` line 345, ``split_credit`` not reset
+     - No port effect. The flop can differ only at the first reset edge of
+       the partition, one edge after the top's reset has begun, and the
+       splitter ignores credits during reset. A shadow flop in the copy saw
+       differences only while ``core_rst_n`` was low.
+   * - 4, ``asu_fp32_lzc.sv`` line 23, one leading-zero count bit of lane
+       2 stuck at 0
+     - Caught by the new run ``+test=fadd_cancel``. The normalize shift is
+       14 instead of 15 when the sum's leading one lies 15 places down,
+       which the earlier cancellation cases (16 to 23 places) never
+       reached. The mutant copy fails with 20 errors, every one on lane 2.
+   * - 17, ``asu_slice.sv`` line 74, the commit block's reset term stuck
+       inactive
+     - In the mutated netlist the fault drops the reset term from the 35
+       clock-gate enables of the commit queue, while the flops' own resets
+       stay. Gated data registers then keep old values through reset, but
+       each is read only after it is written, and the only port change is
+       ``l2_wr_data`` while ``l2_wr_valid`` is low, which the interface
+       specification leaves free. The bench now starts every flop at a
+       random value (``+verilator+rand+reset+2``; before, every run
+       started at zero), which catches the wider form of the fault, the
+       queue's own reset held off, in all 13 runs.
+   * - 24, ``asu_clock_gate.sv`` line 10, one commit-queue clock gate's
+       test enable stuck at 0
+     - Acts only with ``test_mode`` high, which functional mode forbids.
+       It belongs to a scan test of the stitched netlist, which the
+       project does not have.
+   * - 90 (control), ``asu_slice_read_queue.sv`` line 73,
+       ``fetch_early`` stuck at 0
+     - Halves the operand prefetch rate to one every two cycles, which is
+       the execute stage's own peak rate. ``l2_rd_data_ready`` rises later
+       (cycle 710 of ``+test=ahb``), while ``cycles_per_atomic`` (2.000
+       for L2 latencies 1 to 28) and ``commit_loop_cycles`` (9) are
+       unchanged. The interface specification bounds that ready only from
+       above.
+   * - 108 (control), ``asu_slice_fifo.sv`` line 45, bit 2 of the
+       commit queue's count stuck at 0 in the increment
+     - Equivalent. A SymbiYosys proof of the commit block with a model of
+       the top's credit and send timing shows that the count never passes
+       4, and covers shows it reaching 4. It holds only while credits
+       cannot return in the cycle of the write release. The proof was run
+       outside the project and is not kept.
+
+The same study found that the unmutated unit misses ``cycles_per_atomic``
+2.0 with a fixed L2 latency of 32 cycles or more (2.125 at 32, 2.626 at
+40). The interface specification does not state the latency that the
+figure assumes. This is listed, not changed.
+
+
 Runs
 ====
 
@@ -482,6 +541,12 @@ status names the last run that was read.
      - Every opcode and lane pattern, FADD special cases, CAS masks,
        illegal and empty masks
      - passes (``make test``, run r14)
+   * - ``+test=fadd_cancel``
+     - Cancelling FADD pairs with the difference's leading one at every
+       place in every lane, for equal exponents, exponents one apart and
+       exponents 1 to 24
+     - passes (``make test``, run r20); fails partition mutant 4 (see
+       Surviving mutants)
    * - ``+test=ordering``
      - Same-line and same-index streams, 8 KB stride, hot line,
        ``commit_loop_cycles`` with a backlogged splitter

@@ -10,6 +10,7 @@ mkdir -p "$build"
 runs=(
   "+test=workload"
   "+test=opcodes"
+  "+test=fadd_cancel"
   "+test=ordering"
   "+test=credits"
   "+test=l2_stall"
@@ -55,7 +56,7 @@ else
   optimize="OPT_FAST=-O1 OPT_GLOBAL=-O1"
 fi
 
-# Start every flop at a random value, as sign-off does, so that nothing relies on a zero start
+# Let every flop start at a random value, so that nothing relies on a zero start
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
     --top-module asu_tb --Mdir "$build/obj" -o asu_tb -j 2 -MAKEFLAGS "$optimize" \
@@ -73,8 +74,9 @@ for plusargs in "${runs[@]}"; do
   log="$build/$name.log"
   echo "running $plusargs"
   start=$(date +%s.%N)
+  # Draw the random start values here: --x-initial unique alone starts every flop at zero
   # shellcheck disable=SC2086
-  timeout 600 "$build/obj/asu_tb" +verilator+seed+1 $plusargs +period_ns=1.111 > "$log" 2>&1
+  timeout 600 "$build/obj/asu_tb" +verilator+seed+1 +verilator+rand+reset+2 $plusargs +period_ns=1.111 > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
   grep -E '^(FIGURE|ERROR|BENCH)|%Error' "$log" | head -8 | sed 's/^/  /'
