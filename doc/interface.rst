@@ -563,6 +563,11 @@ The testbench measures two figures at the top ports.
 
 At L = 2 the unit accepts one atomic every 4 cycles.
 
+The bench measures ``cycles_per_atomic`` with an L2 read latency of 8
+cycles. Workload runs outside the test list (run r20) read 2.000 for fixed
+latencies of 1 to 28 cycles, 2.125 at 32 and 2.626 at 40, so the rate of
+2.0 is not promised for an L2 slower than 28 cycles.
+
 
 Registers
 =========
