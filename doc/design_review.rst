@@ -396,14 +396,18 @@ lines and the figures before and after.
        bank clocked 25 ps ahead of its earliest writer (R19), banks 0 and 3
        would miss setup by about 56 and 31 ps, so the ECO clocks them later
        instead.
-     - Open. A register stage beside each bank takes the write data (a
-       change after freeze), and the bank writes a cycle later. The other
-       way, buffering and routing the long top nets for M6 and M7 (11.9
-       and 12.5 ohm per um against 20 on M4 and M5), was not tried.
-     - Own reading of run r18b's final database; trial r19t1 on branch
-       ``bank-write-stage``: bank inputs +304.8 ps or more and the write
-       registers +38.5 ps at placement, bench passes; not routed (record
-       ``runs/r19_top_view_variation.rst``)
+     - A register stage beside each bank takes the write data (a change
+       after freeze), and the bank writes a cycle later. Placement holds
+       the 263 write registers of each bank beside its pins, and the
+       fetch queue holds off a read while the delayed write is pending.
+       The assertion ``gen_write_order`` forbids a read of the entry being
+       allocated. The other way, buffering and routing the long top nets
+       for M6 and M7, was not tried.
+     - Trial r19t1 at placement (bank inputs +304.8 ps or more); run r20b:
+       every SRAM 29.6 ps or more ahead of its writers at FF after global
+       routing, bench 13 runs pass; the assertion fails a copy that frees
+       an entry on request instead of on read (record
+       ``runs/r20_clean_build.rst``)
    * - C21
      - The ECO routing session's own report, which decides the second
        round, read setup 32 to 34 ps below the finish stage and sign-off on
@@ -414,6 +418,18 @@ lines and the figures before and after.
        and the parasitics once more after it.
      - Run r19a's round 1 database read in both orders (-34.3 and -2.1
        ps); the changed script has not yet run in an ECO
+   * - C22
+     - Run r19a's flat timing: setup -1.8 ps at SS behind ``u_slice2``'s
+       ``l2_wr_ready`` and hold -0.4 ps at FF behind ``u_slice0``'s. The
+       L2 inputs come from top ports, not from top registers that the
+       top's tree balances against the partition, and the partitions'
+       registers landed 10.2 ps early and 10.8 ps late against the top's
+       mean at SS.
+     - The partition's L2 inputs allow 15 ps each way for clock alignment
+       (``-max`` 435 ps, ``-min`` -15 ps inside the partition).
+     - Run r20a: the partition passes sign-off with the margin (setup
+       +8.7 ps at SS, hold +4.8 ps at FF); flat timing of run r20b
+       (record ``runs/r20_clean_build.rst``)
 
 
 Surviving mutants

@@ -82,6 +82,16 @@ r19a   asu_top    3a36661       ECO round 1   -2.1     -0.00   +2.1    0        
 r19a   asu_top    3a36661       ECO, finish   +13.9    0.0     +5.0    0         0     --     r19_top_view_variation.rst
 r19a   asu_top    3a36661       sign-off      +12.0    0.0     +4.7    0         0     9,202  r19_top_view_variation.rst
 r19t1  asu_top    eb3c941       placement     -136.5   -1.22   --      0         --    8,879  r19_top_view_variation.rst
+r20a   asu_slice  5f9973f       placement     +7.3     0.0     --      0         --    4,585  r20_clean_build.rst
+r20a   asu_slice  5f9973f       clock tree    +3.4     0.0     +2.5    --        --    --     r20_clean_build.rst
+r20a   asu_slice  5f9973f       route (GR)    -1.3     -0.00   +4.8    0         0     5,472  r20_clean_build.rst
+r20a   asu_slice  5f9973f       ECO, finish   +8.7     0.0     +5.0    0         0     5,481  r20_clean_build.rst
+r20a   asu_slice  5f9973f       sign-off      +8.7     0.0     +4.8    0         0     5,481  r20_clean_build.rst
+r20a   asu_top    5f9973f       clock tree    -71.8    -0.46   -1.7    --        --    9,504  r20_clean_build.rst
+r20b   asu_top    9b3d83f       placement     -134.7   -1.13   --      0         --    8,875  r20_clean_build.rst
+r20b   asu_top    9b3d83f       clock tree    -37.9    -0.38   +0.2    --        --    9,504  r20_clean_build.rst
+r20b   asu_top    9b3d83f       route (GR)    -6.8     -0.01   +5.0    0         --    9,516  r20_clean_build.rst
+r20b   asu_top    9b3d83f       route (DR)    --       --      --      --        0     --     r20_clean_build.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and
@@ -163,6 +173,13 @@ round 1 row is round 2's fresh extraction at its start (the round's own
 report read -34.3 ps, an artefact of the order in which it read the SDC,
 fixed in commit 5aebbf7). ``asu_top_final.png`` is now r19a's routed top,
 and ``asu_top_ir_r19a.png`` its drop map.
+
+Runs r20a and r20b are ``make signoff`` in a separate checkout (see the
+record). Run r20a built the partition and was stopped at the top's clock
+tree; run r20b continued from it with the scan-stitch fix, and its
+partition stages were not repeated, since the partition's placement came
+out byte-identical. The partition's placement overflow is the placement
+stage's congestion estimate.
 
 Trial r19t1 synthesizes and places the top with a write stage beside each
 request-buffer bank, on the unmerged branch ``bank-write-stage`` (RTL and
