@@ -81,7 +81,6 @@
   "plusargs": [
    "+test=workload",
    "+test=opcodes",
-   "+test=fadd_cancel",
    "+test=ordering",
    "+test=credits",
    "+test=l2_stall",

@@ -2770,7 +2770,10 @@ module asu_tb;
 
     case (test_name)
       "workload":   test_workload();
-      "opcodes":    test_opcodes();
+      "opcodes": begin
+        test_opcodes();
+        test_fadd_cancel();
+      end
       "fadd_cancel": test_fadd_cancel();
       "ordering":   test_ordering();
       "credits":    test_credits();

@@ -10,7 +10,6 @@ mkdir -p "$build"
 runs=(
   "+test=workload"
   "+test=opcodes"
-  "+test=fadd_cancel"
   "+test=ordering"
   "+test=credits"
   "+test=l2_stall"
