@@ -405,7 +405,7 @@ lines and the figures before and after.
        for M6 and M7, was not tried.
      - Trial r19t1 at placement (bank inputs +304.8 ps or more); run r20b:
        every SRAM 29.6 ps or more ahead of its writers at FF after global
-       routing, bench 13 runs pass; the assertion fails a copy that frees
+       routing, bench runs pass; the assertion fails a copy that frees
        an entry on request instead of on read (record
        ``runs/r20_clean_build.rst``)
    * - C21
@@ -428,8 +428,10 @@ lines and the figures before and after.
      - The partition's L2 inputs allow 15 ps each way for clock alignment
        (``-max`` 435 ps, ``-min`` -15 ps inside the partition).
      - Run r20a: the partition passes sign-off with the margin (setup
-       +8.7 ps at SS, hold +4.8 ps at FF); flat timing of run r20b
-       (record ``runs/r20_clean_build.rst``)
+       +8.7 ps at SS, hold +4.8 ps at FF). Run r20b's flat timing: hold
+       -4.7 ps at FF behind ``u_slice0``'s ``l2_wr_ready``, whose
+       registers landed 21.4 ps after the top's at FF, beyond the margin
+       (open, record ``runs/r20_clean_build.rst``)
 
 
 Surviving mutants
@@ -492,7 +494,7 @@ project, as closely as the mutated netlist allows, and run on the bench.
        differences only while ``core_rst_n`` was low.
    * - 4, ``asu_fp32_lzc.sv`` line 23, one leading-zero count bit of lane
        2 stuck at 0
-     - Caught by the new run ``+test=fadd_cancel``. The normalize shift is
+     - Caught by the new cancellation test. The normalize shift is
        14 instead of 15 when the sum's leading one lies 15 places down,
        which the earlier cancellation cases (16 to 23 places) never
        reached. The mutant copy fails with 20 errors, every one on lane 2.
@@ -506,7 +508,7 @@ project, as closely as the mutated netlist allows, and run on the bench.
        specification leaves free. The bench now starts every flop at a
        random value (``+verilator+rand+reset+2``; before, every run
        started at zero), which catches the wider form of the fault, the
-       queue's own reset held off, in all 13 runs.
+       queue's own reset held off, in every run.
    * - 24, ``asu_clock_gate.sv`` line 10, one commit-queue clock gate's
        test enable stuck at 0
      - Acts only with ``test_mode`` high, which functional mode forbids.
@@ -560,7 +562,8 @@ status names the last run that was read.
    * - ``+test=fadd_cancel``
      - Cancelling FADD pairs with the difference's leading one at every
        place in every lane, for equal exponents, exponents one apart and
-       exponents 1 to 24
+       exponents 1 to 24. ``+test=opcodes`` runs it at its end, since
+       sign-off takes twelve runs at most.
      - passes (``make test``, run r20); fails partition mutant 4 (see
        Surviving mutants)
    * - ``+test=ordering``

@@ -54,7 +54,7 @@ clocks.
 The block has its own clock trees. The table gives the insertion delay from
 each clock pin to the registers behind it, as the late arrival with
 extracted parasitics (5% derate included), averaged over the registers.
-The top's rows come from flat timing of run r19a, which reads each
+The top's rows come from flat timing of run r20b, which reads each
 partition's netlist and parasitics in place.
 
 .. list-table::
@@ -66,30 +66,30 @@ partition's netlist and parasitics in place.
      - FF (ps)
      - Source
    * - Partition ``clk`` pin to its registers
-     - 315.4
-     - 195.1
-     - Partition views, run r13
-   * - Top ``clk`` pin to the top's 5,186 registers
-     - 676.0 (574.1 to 725.8)
-     - 427.8 (358.8 to 456.3)
-     - Flat timing, run r19a
+     - 314.8
+     - 193.7
+     - Partition views, run r20a
+   * - Top ``clk`` pin to the top's 6,238 registers
+     - 649.7 (561.7 to 719.9)
+     - 412.4 (348.9 to 449.5)
+     - Flat timing, run r20b
    * - Top ``hclk`` pin to its 43 registers
-     - 264.8
-     - 180.3
-     - Flat timing, run r19a
+     - 264.2
+     - 179.1
+     - Flat timing, run r20b
    * - Top ``clk`` pin to the registers of ``u_slice0`` to ``u_slice3``
-     - 686.2, 670.2, 665.2, 678.4
-     - 440.6, 414.4, 413.3, 430.2
-     - Flat timing, run r19a
+     - 679.6, 645.3, 671.9, 636.4
+     - 433.8, 399.5, 417.1, 401.3
+     - Flat timing, run r20b
 
-A partition's registers are therefore clocked within 11 ps of the top's own
-registers on average at SS and 15 ps at FF. The partition's own figure of
-315.4 ps is measured with the partition alone; inside the top its registers
-sit about 285 ps after its clock pin at SS.
+A partition's registers are therefore clocked within 30 ps of the top's own
+registers on average at SS and 22 ps at FF. The partition's own figure of
+314.8 ps is measured with the partition alone; inside the top its registers
+sit about 285 ps after its clock pin at SS (run r19a).
 
 The port budgets count from the register nearest the mean arrival over the
 top's registers, which the hand-off SDC names by ``-reference_pin``. On run
-r19a its arrival was 675.8 ps at SS (late) and 374.6 ps at FF (early).
+r20b its arrival was 649.6 ps at SS (late) and 359.9 ps at FF (early).
 Balance your trees so that the block's clock pins are clocked that much
 ahead of your registers at the crossbar, the L2 slices and the fabric.
 
@@ -364,13 +364,13 @@ estimates:
 Known limits
 ============
 
-* Both levels pass sign-off (the partition in run r11b, the top in run
-  r19a). Two own checks of the top fail on run r19a: the SRAM clock lead
-  of request-buffer banks 0 and 3, and flat timing (setup -1.8 ps at SS
-  and hold -0.4 ps at FF, both behind a partition's ``l2_wr_ready``
-  input). If you time the block flat, expect these two endpoints. The
-  project status table gives the targets against the figures measured so
-  far.
+* The partition passes sign-off (run r20a). The top of run r20b misses
+  setup at SS by 14.9 ps at ``u_ingress.hash[0]_reg`` and by 1.3 ps at
+  ``u_ingress.bank_sector[7]_reg``, both behind the crossbar address
+  inputs. Flat timing also misses hold at FF by 4.7 ps behind
+  ``u_slice0``'s ``l2_wr_ready``. If you time the block flat, expect these
+  three endpoints. The project status table gives the targets against the
+  figures measured so far.
 * One hot line completes one op every λ + 16 cycles, where λ is the L2 read
   latency, and different lines with the same 6-bit lock index serialize in a
   slice.

@@ -58,8 +58,84 @@ Results by stage
    asu_top    clock tree (r20a)     -71.8 ps         -0.46 ns    -1.7 ps     57,564   9,504
    asu_top    clock tree            -37.9 ps         -0.38 ns    +0.2 ps     57,599   9,504
    asu_top    route (GR, repaired)   -6.8 ps         -0.007 ns   +5.0 ps     57,728   9,516
+   asu_top    ECO round 1           -11.6 ps         -0.012 ns   +3.7 ps     --       --
+   asu_top    ECO round 2, finish   -11.9 ps         -0.012 ns   +5.2 ps     58,817   9,600
 
 The top's clock tree put every SRAM 35.9 ps or more ahead of its writers
 at SS and 29.6 ps or more at FF after global routing, where run r17a's
 ECO had to clock banks 0 and 3 behind theirs. Detailed routing of the top
 left 0 violations in 40 minutes.
+
+The ECO started from -59.4 ps at SS and -21.5 ps at FF with extracted
+wires. Round 1 added 879 cells and rerouted 3,172 nets in one routing
+session (34 minutes, no DRT-1231 this time); the memory delay loop added
+no buffer to any SRAM. Round 2 added 48 cells and rerouted 112 nets (30
+minutes). Its routing session read the SDC over the extracted wires
+(commit 5aebbf7), and its figures equal the finish stage's.
+
+Remaining setup miss
+--------------------
+
+One endpoint stays at -11.9 ps at SS after both rounds, the ingress hash
+register of the line address (own query on the final database with the
+flow's constraints, -12.9 ps with one corner loaded):
+
+.. code-block:: text
+
+   xbar_req_addr[8] (in)          input external delay 720.0 from the mean clock arrival 646.5 ps
+   5 XNOR2x2 (SLVT), OR2x6, INVx6  to u_ingress.hash[0]_reg/D       arrival 1616.2 ps
+   capture clock, early derate     u_ingress.hash[0]_reg/CLK         1670.8 ps, setup 37.5 ps
+
+The register's late clock arrival is 640.8 ps, at the mean, so the miss is
+the five XOR levels of the sector hash behind a 720 ps input budget,
+measured against a capture clock with the early derate. The ECO has no
+faster cell left on the path. The next step is to clock the hash
+registers about 20 ps later where their outputs have the room. Their
+output slack was not read, and the change was not tried in this run.
+
+Own checks
+----------
+
+``make NUM_THREADS=4 PARTITION_VIEW_STAGE=6_final own-checks`` in the
+same checkout, after the top's views:
+
+.. code-block:: text
+
+   scan-check, both cell reports, power sources     pass
+   slice-layout-report, top-layout-report           pass
+   layout_report: PASS sram lead u_request_buffer.gen_bank\[1\].u_bank.u_macro slow 33.2 ps, fast 29.3 ps
+   flat_timing: setup WNS -14.9 ps TNS -16.2 ps, 2 failing endpoints (slow)
+   flat_timing: hold WNS -4.7 ps TNS -4.7 ps, 1 failing endpoints   (fast)
+   fourstate: unknown scan_out in 1 samples (clk edge 4 of reset)
+
+Every SRAM of the top now meets its clock lead (R19), the weakest being
+bank 1 at 29.3 ps at FF. The SLVT share is 2.32% of the partition's
+instances and 3.57% of the top's, with no banned instance.
+
+Flat timing's setup misses are the hash path above and
+``u_ingress.bank_sector[7]_reg`` (-1.3 ps) behind it. Its hold miss runs
+from ``l2s0_wr_ready`` to ``u_slice0/u_commit.merge_done_valid_reg``. The
+flat script's arrival table puts the partitions' registers against the
+top's own mean at:
+
+.. code-block:: text
+
+   partition   SS (top 649.7 ps)   FF (top 412.4 ps)
+   u_slice0    +29.9 ps            +21.4 ps
+   u_slice1     -4.4 ps            -12.9 ps
+   u_slice2    +22.2 ps             +4.7 ps
+   u_slice3    -13.3 ps            -11.1 ps
+
+``u_slice0`` lands later than the 15 ps that the partition's L2 inputs now
+allow. The top's tree balanced the partition clock pins within 18 ps of
+their target with placement parasitics, but that target is the
+partition's insertion alone (314.8 ps), about 30 ps more than it is inside
+the top (run r19a), and after routing the spread grew. The ECO's lead trim
+only adds delay, so it cannot pull a partition earlier. The next step is to
+balance the partition clock pins again on global-route parasitics in the
+route stage, in both directions, against the insertion inside the top.
+
+The four-state run found ``scan_out`` unknown in one sample, at the fourth
+clk edge of reset, which run r19a did not show. The new stitch order gave
+the chains new last flops. Which chain it was, and whether its last flop
+resets later than the fourth edge, was not read.

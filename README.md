@@ -7,40 +7,39 @@ slice that owns it, and returns the old values once every sector has been writte
 as a top level, `asu_top`, with four copies of one hardened partition, `asu_slice`, and 18 SRAM macros, on the
 yield-approved cell list that a script derives from the installed Liberty.
 
-![asu_top placed (run r17a, reused by r18a and r19a), cell density with the four partitions along the south edge](runs/asu_top_place.png)
+![asu_top placed (run r20b), cell density with the four partitions along the south edge and each bank's write registers beside it](runs/asu_top_place.png)
 
-![asu_slice, routed and signed off](runs/asu_slice_final.png)
+![asu_slice, routed and signed off (run r20a)](runs/asu_slice_final.png)
 
-![asu_top routed (run r19a)](runs/asu_top_final.png)
+![asu_top routed (run r20b)](runs/asu_top_final.png)
 
 ![asu_top static IR drop at sign-off (run r19a)](runs/asu_top_ir_r19a.png)
 
-**Status: both levels pass sign-off; two own checks of the top fail.** RTL freeze is declared at commit 00ebd08; one change to the top's ingress followed it (the
-design plan, RTL freeze), and the partition's sources are unchanged. The partition `asu_slice` is built through
-`make` to GDS, and its full `signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (run r11b, figures in
-`runs/signoff.csv`; repeated on the same GDS in run r16 with 29 checks passed and the same figures). The top's full
-`signoff run signoff/asu_top.toml` gives **SIGNOFF PASS** on run r19a (record `runs/r19_top_view_variation.rst`,
-figures in `runs/signoff.csv`): setup +12.0 ps at SS, hold +4.7 ps at FF, no pin over the slew limit, clock slew
-52.6 ps at TT, port skew 45.7 ps at SS, static IR drop 1.97% on VDD and 2.05% on VSS. Two of the project's own checks
-fail on that database and stand open in `signoff/pending`. The layout report fails the SRAM clock lead of
-request-buffer banks 0 and 3 (-79.7 and -66.3 ps at SS against at least 25 ps), which the ECO clocked later to meet
-setup on their write data. Flat timing fails with setup -1.8 ps at SS and hold -0.4 ps at FF, one endpoint each,
-both behind the partitions' `l2_wr_ready` input, which need the partitions' clocks aligned to the top's registers
-more finely than the ECO's one-buffer trim, or more input margin inside the partition.
+**Status: the partition passes sign-off; the top misses setup by 14.9 ps at two endpoints.** RTL freeze is declared
+at commit 00ebd08. Two changes to the top followed it (the design plan, RTL freeze): the ingress registers the sector
+hash, and each request-buffer bank writes one cycle later from registers beside the bank. The partition's sources are
+unchanged.
 
-The top's database is not yet the output of one `make signoff` from a clean checkout. Run r19a reran the top's ECO
-and finish in `make` from run r17a's routed database. Script edits that leave a level's stages unchanged in effect
-were followed by renewing stage hashes by hand. A build of the partition from a clean checkout of commit 2d23d53
-gave a final netlist, LEF and Liberty views identical to those that the top was built on (record
-`runs/r19_top_view_variation.rst`). A write stage beside each request-buffer bank, which frees the banks' clock
-lead, was taken to placement on the unmerged branch `bank-write-stage` (trial r19t1). The table below gives each
-target against its measured figure and the run that gave it; `runs/README.rst` has the table of runs.
+Run r20 is a `make signoff` in a separate checkout of commits 5f9973f and 9b3d83f (record
+`runs/r20_clean_build.rst`). It rebuilt the partition with 15 ps more margin on its L2 inputs, and the partition's
+`signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (run r20a: setup +8.7 ps at SS, hold +4.8 ps at FF,
+static IR drop 0.367%). The top was rebuilt from synthesis. Every SRAM now leads its writers by 29.3 ps or more at FF,
+and the top's sign-off passes every check but one: setup at SS misses by 14.9 ps at `u_ingress.hash[0]_reg` and by
+1.3 ps at one more register, behind the sector hash's five XOR levels and the 720 ps crossbar input budget. That
+item stands open in `signoff/pending`. Of the project's own checks, flat timing fails on the same setup paths and on
+hold by 4.7 ps at FF behind `u_slice0`'s `l2_wr_ready`, where that partition's registers land 21.4 ps after the
+top's own, and the four-state run finds `scan_out` unknown in one sample during reset. The others pass, the layout
+report among them. The `make signoff` run was stopped after the top's views, and sign-off and the own checks were
+run with the recipe's commands in the same checkout, so one uninterrupted `make signoff` has not yet completed.
+
+The previous top, run r19a, passed sign-off with the SRAM clock lead of banks 0 and 3 missed. The table below gives
+each target against its measured figure and the run that gave it; `runs/README.rst` has the table of runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +20.0 ps (sign-off); top: +12.0 ps (sign-off, extracted); flat timing -1.8 ps at 1 endpoint (missed) | r11b, r19a |
+| Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +8.7 ps (sign-off); top: -14.9 ps at 2 endpoints (sign-off, missed, open); flat timing -14.9 ps at the same 2 endpoints (missed) | r20a, r20b |
 | Hold at FF | 0 ps | partition +4.0 ps (sign-off, after the ECO; -3.4 ps before it); top +4.7 ps (sign-off); flat timing -0.4 ps at 1 endpoint (missed; r18b -7.8 ps at 341) | r11b, r19a |
-| SRAM clock lead (R19) | 25 ps | partition 27.9 ps or more at FF; top: banks 0 and 3 -79.7 and -66.3 ps at SS, -37.1 and -27.8 ps at FF (missed, clocked later by the ECO), the others 33.3 ps or more at FF (own layout report) | r11b, r19a |
+| SRAM clock lead (R19) | 25 ps | partition 28.4 ps or more at FF; top 29.3 ps or more at FF (own layout reports; r19a missed banks 0 and 3 by up to 79.7 ps) | r20a, r20b |
 | Clock skew at partition port registers | 55.6 ps | partition: sign-off clocks PASS; top port registers 45.7 ps at SS and clock slew 52.6 ps at TT against 60 ps (sign-off clocks PASS) | r11b, r19a |
 | Setup / hold uncertainty | 30 / 8 ps | in both SDCs, checked by sign-off (sdc PASS) | r05, r07 |
 | Crossbar budgets | 720 ps in and out | in the SDC, `--early` sdc PASS | r05 |
@@ -48,15 +47,15 @@ target against its measured figure and the run that gave it; `runs/README.rst` h
 | AHB-Lite budgets | 50% of 3.333 ns | in the SDC, `--early` sdc PASS | r05 |
 | Sustained rate (`cycles_per_atomic`) | 2.0 | 2.000 | r04 |
 | Commit loop (`commit_loop_cycles`) | 10 | 9 | r04 |
-| Banned cells | 0 at each level | 0 at both levels (own cell report on the final databases) | r11b, r19a |
-| SLVT share | 25% at each level | partition 2.43%, top 5.19% of instances (6.40% of cell area) | r11b, r19a |
+| Banned cells | 0 at each level | 0 at both levels (own cell report on the final databases) | r20a, r20b |
+| SLVT share | 25% at each level | partition 2.32%, top 3.57% of instances (3.41% of cell area) | r20a, r20b |
 | Partition starting utilization | 54% | 53.2% at the floorplan | r07 |
 | Channels between partitions | 12 um at most | 10.37 um | r03 |
-| Static IR drop, partition | 0.5% | 0.367% (sign-off; 0.544% before the ECO's straps) | r11b |
+| Static IR drop, partition | 0.5% | 0.367% (sign-off; 0.544% before the ECO's straps in r11b) | r20a |
 | Static IR drop, top | 2.5% | 1.97% VDD, 2.05% VSS (sign-off; r13c 3.37% and 3.59% with the old grid) | r19a |
-| Coverage | 90% of lines and branches | sign-off coverage PASS (100% and 100% in run r07) | r11b |
-| Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,113 final | r07, r11b |
-| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final | r13c, r14a, r15a, r16a, r17a, r18b, r19a |
+| Coverage | 90% of lines and branches | partition sign-off coverage PASS, 100% of lines and 100% of branches | r20a |
+| Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,446 final | r20a |
+| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,607 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b |
 | Top global route overflow (R8) | none | 0 tracks (3,986 before the fixes of r12) | r12, r13 |
 
 ## What you need
