@@ -494,10 +494,17 @@ project, as closely as the mutated netlist allows, and run on the bench.
        differences only while ``core_rst_n`` was low.
    * - 4, ``asu_fp32_lzc.sv`` line 23, one leading-zero count bit of lane
        2 stuck at 0
-     - Caught by the new cancellation test. The normalize shift is
-       14 instead of 15 when the sum's leading one lies 15 places down,
-       which the earlier cancellation cases (16 to 23 places) never
-       reached. The mutant copy fails with 20 errors, every one on lane 2.
+     - Not caught. The normalize shift is 14 instead of 15 when the sum's
+       leading one lies 15 places down, which the cancellation cases of
+       ``+test=opcodes`` (16 to 23 places) never reach. A test with the
+       difference's leading one at every place in every lane, for equal
+       exponents, exponents one apart and exponents 1 to 24, caught it
+       (20 errors, every one on lane 2) and passed on the real RTL. It was
+       taken out again because sign-off's line-coverage build of the bench
+       then stopped in the assembler on a symbol defined twice in
+       Verilator's code for the bench's initial block, with the test as its
+       own run and inside ``+test=opcodes`` alike (run r20b). It is listed
+       as a missing test.
    * - 17, ``asu_slice.sv`` line 74, the commit block's reset term stuck
        inactive
      - In the mutated netlist the fault drops the reset term from the 35
@@ -559,13 +566,6 @@ status names the last run that was read.
      - Every opcode and lane pattern, FADD special cases, CAS masks,
        illegal and empty masks
      - passes (``make test``, run r14)
-   * - ``+test=fadd_cancel``
-     - Cancelling FADD pairs with the difference's leading one at every
-       place in every lane, for equal exponents, exponents one apart and
-       exponents 1 to 24. ``+test=opcodes`` runs it at its end, since
-       sign-off takes twelve runs at most.
-     - passes (``make test``, run r20); fails partition mutant 4 (see
-       Surviving mutants)
    * - ``+test=ordering``
      - Same-line and same-index streams, 8 KB stride, hot line,
        ``commit_loop_cycles`` with a backlogged splitter

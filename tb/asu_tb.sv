@@ -1013,95 +1013,6 @@ module asu_tb;
     $display("[%0d] opcodes: 300 chained ops done", cycle);
   endtask
 
-  // Cancelling binary32 sums with the leading one of the difference at every place, in every lane
-  task automatic test_fadd_cancel();
-    logic [1023:0] old_line;
-    logic [1023:0] operand;
-    logic [32:0] line;
-    logic [31:0] larger;
-    logic [31:0] smaller;
-    logic [7:0] exponent;
-    logic [22:0] mantissa;
-    logic sign;
-    int place;
-    int distance;
-    int offset;
-    int lowest;
-    int highest;
-
-    set_l2_all(READY_ALWAYS, READY_ALWAYS, READY_ALWAYS, 3, 12);
-    return_grant_policy = GRANT_ALWAYS;
-    wait_first_credit(200);
-
-    // Equal exponents, mantissas 2^place to 2^(place+1)-1 units apart
-    for (int round = 0; round < 23; round++) begin
-      line = 33'h0_0001_0800 + 33'(round);
-      for (int lane = 0; lane < 32; lane++) begin
-        place = (round + lane) % 23;
-        distance = random_range(1 << place, (2 << place) - 1);
-        mantissa = 23'(random_range(0, (1 << 23) - 1 - distance));
-        sign = random32()[0];
-        exponent = 8'(random_range(100, 150));
-        larger = {sign, exponent, mantissa + 23'(distance)};
-        smaller = {!sign, exponent, mantissa};
-        old_line[32*lane +: 32] = chance(50) ? larger : smaller;
-        operand[32*lane +: 32] = (old_line[32*lane +: 32] == larger) ? smaller : larger;
-      end
-      preload_line(line, old_line);
-      push_request(line, OP_FADD, 32'hFFFFFFFF, operand);
-    end
-    drain("equal-exponent cancellation", 4000);
-    $display("[%0d] fadd_cancel: equal exponents, leading one at each of 23 places in every lane", cycle);
-
-    // Exponents one apart, the difference 2^place to 2^(place+1)-1 half units in the last place
-    for (int round = 0; round < 24; round++) begin
-      line = 33'h0_0001_0900 + 33'(round);
-      for (int lane = 0; lane < 32; lane++) begin
-        place = (round + lane) % 24;
-        distance = random_range(1 << place, (2 << place) - 1);
-
-        // Pick the larger mantissa so that twice its significand, less the smaller one, gives the distance
-        offset = distance - (1 << 23);
-        lowest = (offset > 0) ? (offset + 1) / 2 : 0;
-        highest = ((1 << 23) - 1 + offset) / 2;
-        if (highest > (1 << 23) - 1) begin
-          highest = (1 << 23) - 1;
-        end
-        mantissa = 23'(random_range(lowest, highest));
-        sign = random32()[0];
-        exponent = 8'(random_range(100, 150));
-        larger = {sign, exponent, mantissa};
-        smaller = {!sign, exponent - 8'd1, 23'(2 * int'(mantissa) - offset)};
-        old_line[32*lane +: 32] = chance(50) ? larger : smaller;
-        operand[32*lane +: 32] = (old_line[32*lane +: 32] == larger) ? smaller : larger;
-      end
-      preload_line(line, old_line);
-      push_request(line, OP_FADD, 32'hFFFFFFFF, operand);
-    end
-    drain("one-apart cancellation", 4000);
-    $display("[%0d] fadd_cancel: exponents one apart, leading one at each of 24 places in every lane", cycle);
-
-    // Low exponents, where the count stops at the place the exponent allows
-    for (int round = 0; round < 24; round++) begin
-      line = 33'h0_0001_0a00 + 33'(round);
-      for (int lane = 0; lane < 32; lane++) begin
-        exponent = 8'(1 + (round + lane) % 24);
-        place = random_range(0, (int'(exponent) > 2) ? 24 - int'(exponent) : 22);
-        distance = random_range(1 << place, (2 << place) - 1);
-        mantissa = 23'(random_range(0, (1 << 23) - 1 - distance));
-        sign = random32()[0];
-        larger = {sign, exponent, mantissa + 23'(distance)};
-        smaller = {!sign, exponent, mantissa};
-        old_line[32*lane +: 32] = chance(50) ? larger : smaller;
-        operand[32*lane +: 32] = (old_line[32*lane +: 32] == larger) ? smaller : larger;
-      end
-      preload_line(line, old_line);
-      push_request(line, OP_FADD, 32'hFFFFFFFF, operand);
-    end
-    drain("low-exponent cancellation", 4000);
-    $display("[%0d] fadd_cancel: exponents 1 to 24 in every lane, results at and below the normal range", cycle);
-  endtask
-
   // Same-address order, the lock index and the op-table window
   task automatic test_ordering();
     int first;
@@ -2770,11 +2681,7 @@ module asu_tb;
 
     case (test_name)
       "workload":   test_workload();
-      "opcodes": begin
-        test_opcodes();
-        test_fadd_cancel();
-      end
-      "fadd_cancel": test_fadd_cancel();
+      "opcodes":    test_opcodes();
       "ordering":   test_ordering();
       "credits":    test_credits();
       "l2_stall":   test_l2_stall();
