@@ -92,6 +92,8 @@ r20b   asu_top    9b3d83f       placement     -134.7   -1.13   --      0        
 r20b   asu_top    9b3d83f       clock tree    -37.9    -0.38   +0.2    --        --    9,504  r20_clean_build.rst
 r20b   asu_top    9b3d83f       route (GR)    -6.8     -0.01   +5.0    0         --    9,516  r20_clean_build.rst
 r20b   asu_top    9b3d83f       route (DR)    --       --      --      --        0     --     r20_clean_build.rst
+r20b   asu_top    9b3d83f       ECO round 1   -11.6    -0.01   +3.7    0         0     --     r20_clean_build.rst
+r20b   asu_top    9b3d83f       ECO, finish   -11.9    -0.01   +5.2    0         0     9,600  r20_clean_build.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and

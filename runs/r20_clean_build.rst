@@ -139,3 +139,37 @@ The four-state run found ``scan_out`` unknown in one sample, at the fourth
 clk edge of reset, which run r19a did not show. The new stitch order gave
 the chains new last flops. Which chain it was, and whether its last flop
 resets later than the fourth edge, was not read.
+
+Bench and mutants
+-----------------
+
+The bench now draws random start values for every flop
+(``+verilator+rand+reset+2``); before, ``--x-initial unique`` alone started
+every run at zero. All runs pass with it. The partition's six mutant
+survivors were each run in an RTL copy outside the project (review,
+Surviving mutants). A test that puts a cancelling FADD's leading one at
+every place caught mutant 4 and passed on the real RTL, and the partition's
+mutant check then caught mutant 4 as well (survivors 3, 17, 24, 90 and
+108). With it, sign-off's line-coverage build of the bench stopped in the
+assembler:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed
+         error run: make exited with 2: ... Error: symbol
+         `_ZZ52Vbench___024root___eval_initial__TOP__Vtiming__2__15P16Vbench___024rootENKUlvE_clEv' is already defined
+
+It did so with the test as its own run and inside ``+test=opcodes`` alike,
+so the test was taken out again (commit 0ef616c), and mutant 4 stands as a
+survivor with a missing test. The first top sign-off of run r20b had also
+failed its design check on thirteen bench runs, where sign-off takes twelve
+at most.
+
+Sign-off
+--------
+
+The partition's full sign-off (``signoff run signoff/asu_slice.toml -j 3
+--out build/signoff/slice_r20``, bench of commit 5aebbf7) gave SIGNOFF PASS
+with 28 checks passed: setup +8.7 ps at SS, hold +4.8 ps at FF, IR drop
+0.367%, power 32.1 mW. A second run with the cancellation test in the bench
+(``slice_r20b``) failed only coverage, as above.

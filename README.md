@@ -32,6 +32,11 @@ top's own, and the four-state run finds `scan_out` unknown in one sample during 
 report among them. The `make signoff` run was stopped after the top's views, and sign-off and the own checks were
 run with the recipe's commands in the same checkout, so one uninterrupted `make signoff` has not yet completed.
 
+The bench now starts every flop at a random value. Of the partition's six mutant survivors, five are equivalent or
+change only what the interface leaves free. The test that catches the sixth (a leading-zero count bit of the FADD)
+is not in the bench, because with it sign-off's coverage build stopped in the assembler (design review, Surviving
+mutants).
+
 The previous top, run r19a, passed sign-off with the SRAM clock lead of banks 0 and 3 missed. The table below gives
 each target against its measured figure and the run that gave it; `runs/README.rst` has the table of runs.
 
