@@ -94,6 +94,7 @@ r20b   asu_top    9b3d83f       route (GR)    -6.8     -0.01   +5.0    0        
 r20b   asu_top    9b3d83f       route (DR)    --       --      --      --        0     --     r20_clean_build.rst
 r20b   asu_top    9b3d83f       ECO round 1   -11.6    -0.01   +3.7    0         0     --     r20_clean_build.rst
 r20b   asu_top    9b3d83f       ECO, finish   -11.9    -0.01   +5.2    0         0     9,600  r20_clean_build.rst
+r20b   asu_top    9b3d83f       sign-off      -14.9    -0.02   +4.4    0         0     9,600  r20_clean_build.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and

@@ -173,3 +173,31 @@ The partition's full sign-off (``signoff run signoff/asu_slice.toml -j 3
 with 28 checks passed: setup +8.7 ps at SS, hold +4.8 ps at FF, IR drop
 0.367%, power 32.1 mW. A second run with the cancellation test in the bench
 (``slice_r20b``) failed only coverage, as above.
+
+The top's full sign-off with the committed bench (``signoff run
+signoff/asu_top.toml -j 14 --out build/signoff/top_r20b3``, 24 minutes):
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed   setup/func/SS -14.9 ps, xbar_req_addr[8] to u_ingress.hash[0]_reg/D
+   FAIL  clocks       13 of 16 items passed   port_skew/func/SS 65.2 ps (at most 55.6), 444 of 2172 port registers over
+                                              slew/func/TT and slew/shift/TT 85.1 ps (at most 60), 16 of 6275 pins over
+   FAIL  levels       0 of 1 items passed     the partition's newest report (slice_r20b) says FAIL
+   FAIL  record       14 of 18 items passed   cell area, setup slack, synthesized cells, timed endpoints against r19a
+   PASS  ir, power, drc, lvs, equiv, bench, gatesim, coverage, mutants (survivors 5 and 94), sdc and 17 more
+   SIGNOFF FAIL asu_top (not signed off): 26 passed; failed: clocks, levels, record; open: slack
+
+Hold is +4.4 ps at FF, static IR drop 2.40%, power 213.8 mW. The clock
+skew and slew misses are new against run r19a (45.7 and 52.6 ps), and
+their cause was not read in this run. The levels check reads the
+partition's newest sign-off, which was the run with the cancellation test.
+Each item stands in ``signoff/pending``. An earlier top sign-off of the
+same database (``top_r20b``) was stopped after its design check failed on
+thirteen bench runs, and a second (``top_r20b2``) after the cancellation
+test was taken out under it.
+
+Not done in this run: one uninterrupted ``make signoff`` (the make was
+stopped after the top's views, and sign-off and the own checks were run
+with the recipes' commands in the same checkout), the partition's sign-off
+with the committed bench after commit 0ef616c, and a reading of the clock
+skew and slew misses and of the unknown ``scan_out``.

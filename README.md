@@ -15,7 +15,7 @@ yield-approved cell list that a script derives from the installed Liberty.
 
 ![asu_top static IR drop at sign-off (run r19a)](runs/asu_top_ir_r19a.png)
 
-**Status: the partition passes sign-off; the top misses setup by 14.9 ps at two endpoints.** RTL freeze is declared
+**Status: the partition passes sign-off; the top fails it on setup (-14.9 ps at two endpoints) and clock skew and slew.** RTL freeze is declared
 at commit 00ebd08. Two changes to the top followed it (the design plan, RTL freeze): the ingress registers the sector
 hash, and each request-buffer bank writes one cycle later from registers beside the bank. The partition's sources are
 unchanged.
@@ -23,10 +23,14 @@ unchanged.
 Run r20 is a `make signoff` in a separate checkout of commits 5f9973f and 9b3d83f (record
 `runs/r20_clean_build.rst`). It rebuilt the partition with 15 ps more margin on its L2 inputs, and the partition's
 `signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (run r20a: setup +8.7 ps at SS, hold +4.8 ps at FF,
-static IR drop 0.367%). The top was rebuilt from synthesis. Every SRAM now leads its writers by 29.3 ps or more at FF,
-and the top's sign-off passes every check but one: setup at SS misses by 14.9 ps at `u_ingress.hash[0]_reg` and by
-1.3 ps at one more register, behind the sector hash's five XOR levels and the 720 ps crossbar input budget. That
-item stands open in `signoff/pending`. Of the project's own checks, flat timing fails on the same setup paths and on
+static IR drop 0.367%). The top was rebuilt from synthesis. Every SRAM now leads its writers by 29.3 ps or more at FF.
+The top's `signoff run signoff/asu_top.toml` gives **SIGNOFF FAIL** (run r20b, `build/signoff/top_r20b3`): 26 checks
+pass, hold +4.4 ps at FF and static IR drop 2.40% among them. Setup at SS misses by 14.9 ps at
+`u_ingress.hash[0]_reg` and by 1.3 ps at one more register, behind the sector hash's five XOR levels and the 720 ps
+crossbar input budget (open). The clock checks fail on port skew (65.2 ps against 55.6 ps at 444 port registers) and
+on clock slew at TT (85.1 ps against 60 ps at 16 pins). The levels check read a partition sign-off that had failed
+coverage with a bench test that was taken out again, and the record check compares with run r19a's recorded figures.
+Each stands in `signoff/pending`. Of the project's own checks, flat timing fails on the same setup paths and on
 hold by 4.7 ps at FF behind `u_slice0`'s `l2_wr_ready`, where that partition's registers land 21.4 ps after the
 top's own, and the four-state run finds `scan_out` unknown in one sample during reset. The others pass, the layout
 report among them. The `make signoff` run was stopped after the top's views, and sign-off and the own checks were
@@ -43,9 +47,9 @@ each target against its measured figure and the run that gave it; `runs/README.r
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +8.7 ps (sign-off); top: -14.9 ps at 2 endpoints (sign-off, missed, open); flat timing -14.9 ps at the same 2 endpoints (missed) | r20a, r20b |
-| Hold at FF | 0 ps | partition +4.0 ps (sign-off, after the ECO; -3.4 ps before it); top +4.7 ps (sign-off); flat timing -0.4 ps at 1 endpoint (missed; r18b -7.8 ps at 341) | r11b, r19a |
+| Hold at FF | 0 ps | partition +4.8 ps (sign-off); top +4.4 ps (sign-off); flat timing -4.7 ps at 1 endpoint (missed) | r20a, r20b |
 | SRAM clock lead (R19) | 25 ps | partition 28.4 ps or more at FF; top 29.3 ps or more at FF (own layout reports; r19a missed banks 0 and 3 by up to 79.7 ps) | r20a, r20b |
-| Clock skew at partition port registers | 55.6 ps | partition: sign-off clocks PASS; top port registers 45.7 ps at SS and clock slew 52.6 ps at TT against 60 ps (sign-off clocks PASS) | r11b, r19a |
+| Clock skew at partition port registers | 55.6 ps | partition: sign-off clocks PASS; top port registers 65.2 ps at SS (missed) and clock slew 85.1 ps at TT against 60 ps at 16 pins (missed; r19a 45.7 and 52.6 ps) | r20a, r20b |
 | Setup / hold uncertainty | 30 / 8 ps | in both SDCs, checked by sign-off (sdc PASS) | r05, r07 |
 | Crossbar budgets | 720 ps in and out | in the SDC, `--early` sdc PASS | r05 |
 | L2 budgets | 390 ps in and out (420 inside the partition) | in the SDCs, sign-off sdc PASS on the partition; the partition's L2 inputs also allow 15 ps each way for clock alignment (-max 435 ps, -min -15 ps) since run r20 | r05, r07 |
@@ -57,10 +61,10 @@ each target against its measured figure and the run that gave it; `runs/README.r
 | Partition starting utilization | 54% | 53.2% at the floorplan | r07 |
 | Channels between partitions | 12 um at most | 10.37 um | r03 |
 | Static IR drop, partition | 0.5% | 0.367% (sign-off; 0.544% before the ECO's straps in r11b) | r20a |
-| Static IR drop, top | 2.5% | 1.97% VDD, 2.05% VSS (sign-off; r13c 3.37% and 3.59% with the old grid) | r19a |
+| Static IR drop, top | 2.5% | 2.40% (sign-off; r19a 1.97% VDD and 2.05% VSS; r13c 3.37% and 3.59% with the old grid) | r20b |
 | Coverage | 90% of lines and branches | partition sign-off coverage PASS, 100% of lines and 100% of branches | r20a |
 | Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,446 final | r20a |
-| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,607 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b |
+| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b |
 | Top global route overflow (R8) | none | 0 tracks (3,986 before the fixes of r12) | r12, r13 |
 
 ## What you need
