@@ -143,7 +143,7 @@ $(eval $(call openroad_rules,$(1),3_pdn,flow/scripts/3_pdn.tcl,$(BUILD)/$(1)/2_s
 $(eval $(call openroad_rules,$(1),4_place,flow/scripts/4_place.tcl,$(BUILD)/$(1)/3_pdn.odb,$(BUILD)/$(1)/4_place.odb,flow/scripts/scan_stitch.tcl $(FLOORPLAN_INPUTS_$(1))))
 $(eval $(call openroad_rules,$(1),5_cts,flow/scripts/5_cts.tcl,$(BUILD)/$(1)/4_place.odb,$(BUILD)/$(1)/5_cts.odb,flow/scripts/timing_procs.tcl $(CTS_INPUTS_$(1))))
 $(eval $(call openroad_rules,$(1),6_route,flow/scripts/6_route.tcl,$(BUILD)/$(1)/5_cts.odb,$(BUILD)/$(1)/6_route.odb,flow/scripts/timing_procs.tcl))
-$(eval $(call openroad_rules,$(1),6_eco,flow/scripts/6_eco.tcl,$(BUILD)/$(1)/6_route.odb,$(BUILD)/$(1)/6_eco.odb,flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/timing_procs.tcl flow/scripts/eco_power.tcl))
+$(eval $(call openroad_rules,$(1),6_eco,flow/scripts/6_eco.tcl,$(BUILD)/$(1)/6_route.odb,$(BUILD)/$(1)/6_eco.odb,flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/timing_procs.tcl flow/scripts/eco_power.tcl flow/scripts/eco_clock.tcl))
 $(eval $(call openroad_rules,$(1),6_final,flow/scripts/6_final.tcl,$(BUILD)/$(1)/6_eco.odb,$(BUILD)/$(1)/6_final.odb,flow/scripts/timing_procs.tcl $(FINAL_INPUTS_$(1))))
 
 $(SHORT_$(1))-floorplan: $(BUILD)/$(1)/2_floorplan.odb

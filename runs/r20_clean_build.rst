@@ -136,9 +136,17 @@ balance the partition clock pins again on global-route parasitics in the
 route stage, in both directions, against the insertion inside the top.
 
 The four-state run found ``scan_out`` unknown in one sample, at the fourth
-clk edge of reset, which run r19a did not show. The new stitch order gave
-the chains new last flops. Which chain it was, and whether its last flop
-resets later than the fourth edge, was not read.
+clk edge of reset, which run r19a did not show. A later trace of the r20b
+netlists (a copy of the four-state bench with probes, run outside the
+project) found bits 1, 5, 9 and 13 unknown, which are chain 1 of each
+partition. That chain now ends on
+``u_execute.u_alu.gen_lane[3].u_lane.stage2_integer[27]_reg``, which has no
+reset and is two stages behind the last reset register, so it is known from
+the fifth edge. Run r19a's partition ended the chain one stage earlier, on
+``stage1_integer[27]``, known exactly at the fourth edge. The partition's
+new placement for run r20a cut the serpentine order in other places. The
+top's new chain ends are not the cause, because they all reset and are
+known from the second edge.
 
 Bench and mutants
 -----------------

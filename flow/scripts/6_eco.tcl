@@ -111,18 +111,20 @@ proc remove_clock_trim {block trim pin_buffer} {
     sta::worst_slack_cmd max
 }
 
-# Trim each partition's clock lead over the mean of the top's registers to the partition's own insertion,
-# with the extracted wires. The clock-tree stage balances the leads with estimated wires, and run r15a's
-# extracted leads at SS came out 2 to 37 ps over the target of 315.4 ps (u_slice0 most, at the end of the
-# longest repeater chain), which left its L2 inputs that the partition uses in the same cycle 26.2 ps short.
-# A partition more than half a delay buffer early at both corners gets a BUFx4 before its clock pin buffer,
-# one at a time and up to three. On r15a's routed database this took u_slice0 from 351.1 to 308.2 ps at SS
-# with two buffers and u_slice3 from 337.9 to 317.1 ps with one.
+# Balance the top's clock with the extracted wires: split clock leaves with too much slew, delay the
+# free-running registers against the gated ones for the port skew, and set each partition's clock lead over
+# the mean of the top's registers to the partition's own insertion. The clock-tree stage balances all of it
+# with estimated wires. On run r15a's routed database two delay buffers took u_slice0 from 351.1 to
+# 308.2 ps at SS, against a target of 315.4 ps.
 if {[dict get {asu_slice 0 asu_top 1} $level]} {
+    set delay_master BUFx4_ASAP7_75t_L
+    set master [[ord::get_db] findMaster $delay_master]
+    source $flow_dir/scripts/eco_clock.tcl
+
     set register_clocks {}
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        set inst_master [$inst getMaster]
+        if {[$inst_master isBlock] || ![$inst_master isSequential] || [string match ICG* [$inst_master getName]]} {
             continue
         }
         set clock [$inst findITerm CLK]
@@ -130,7 +132,6 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
             lappend register_clocks [get_pins [$inst getName]/CLK]
         }
     }
-    set delay_master BUFx4_ASAP7_75t_L
     set delay_buffers [lmap inst [$block getInsts] {
         expr {[[$inst getMaster] getName] eq $delay_master && [string match register_clock_delay* [$inst getName]]
             ? $inst : [continue]}
@@ -140,24 +141,12 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
     }
     set lead_targets [dict create]
     set buffer_delays [dict create]
-    set mean_arrivals [dict create]
     foreach corner {slow fast} {
         set clock_file $slice_views/asu_slice_${corner}_clock.txt
         if {![regexp {insertion_mean_ps\s+([0-9.]+)} [exec cat $clock_file] -> insertion]} {
             error "eco: no insertion_mean_ps in $clock_file"
         }
         dict set lead_targets $corner $insertion
-        # Count the registers that a clock reaches; scan-only and constant clock pins have no arrival
-        set sum 0.0
-        set clocked 0
-        foreach pin $register_clocks {
-            set arrival [clock_arrival $pin $corner]
-            if {$arrival ne ""} {
-                set sum [expr {$sum + $arrival}]
-                incr clocked
-            }
-        }
-        dict set mean_arrivals $corner [expr {$sum / $clocked}]
         set sum 0.0
         foreach inst $delay_buffers {
             set sum [expr {$sum + [clock_arrival [get_pins [$inst getName]/Y] $corner] \
@@ -165,35 +154,101 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
         }
         dict set buffer_delays $corner [expr {$sum / [llength $delay_buffers]}]
     }
-    # Add one buffer at a time, measuring again after each, up to three
-    set master [[ord::get_db] findMaster $delay_master]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "asu_slice"} {
-            continue
+
+    # Return the mean arrival of the registers that a clock reaches at each corner; scan-only and constant
+    # clock pins have none
+    proc mean_register_arrivals {register_clocks} {
+        set means [dict create]
+        foreach corner {slow fast} {
+            set sum 0.0
+            set clocked 0
+            foreach pin $register_clocks {
+                set arrival [clock_arrival $pin $corner]
+                if {$arrival ne ""} {
+                    set sum [expr {$sum + $arrival}]
+                    incr clocked
+                }
+            }
+            dict set means $corner [expr {$sum / $clocked}]
         }
-        set name [$inst getName]
+        return $means
+    }
+
+    # Return a partition's lead over the top's registers less its target at each corner, positive when early
+    proc lead_errors {name mean_arrivals lead_targets} {
+        return [lmap corner {slow fast} {
+            expr {[dict get $mean_arrivals $corner] - [clock_arrival [get_pins $name/clk] $corner]
+                - [dict get $lead_targets $corner]}
+        }]
+    }
+
+    # Bring a partition that is more than half a delay buffer late at both corners forward: take out a delay
+    # buffer ahead of its chain, or else delay every register of the top. On run r20b the tree stage had
+    # left u_slice0 30 ps late at SS and 21 ps at FF, since its estimated wires read the top's register tree
+    # about 40 ps slower than extracted.
+    set port_net [[$block findBTerm clk] getNet]
+    set register_root NULL
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "partition_clock_root"} {
+            set register_root [$iterm getInst]
+        }
+    }
+    set partitions [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq "asu_slice" ? [$inst getName] : [continue]}
+    }]
+    set mean_arrivals [mean_register_arrivals $register_clocks]
+    for {set step 0} {$step < 4} {incr step} {
+        set latest ""
+        foreach name $partitions {
+            lassign [lead_errors $name $mean_arrivals $lead_targets] slow_error fast_error
+            if {$slow_error < -[dict get $buffer_delays slow] / 2 && $fast_error < -[dict get $buffer_delays fast] / 2
+                    && ($latest eq "" || $slow_error < [lindex $latest 1])} {
+                set latest [list $name $slow_error $fast_error]
+            }
+        }
+        if {$latest eq ""} {
+            break
+        }
+        set name [lindex $latest 0]
+        set delay NULL
+        foreach cell [clock_path_cells [[$block findInst $name] findITerm clk]] {
+            if {[string match partition_clock_delay* [$cell getName]]} {
+                set delay $cell
+                break
+            }
+        }
+        if {$delay ne "NULL"} {
+            puts [format "eco: %s late by %.1f and %.1f ps at SS and FF, %s taken out" $name \
+                [expr {-[lindex $latest 1]}] [expr {-[lindex $latest 2]}] [$delay getName]]
+            remove_clock_buffer $block $delay
+        } elseif {$register_root ne "NULL"} {
+            puts [format "eco: %s late by %.1f and %.1f ps at SS and FF, the top's registers delayed by a %s" \
+                $name [expr {-[lindex $latest 1]}] [expr {-[lindex $latest 2]}] $delay_master]
+            add_clock_trim $block $master $register_root register_root
+            set mean_arrivals [mean_register_arrivals $register_clocks]
+        } else {
+            error "eco: no clock buffer ahead of the top's registers"
+        }
+    }
+
+    # Trim each partition that is early by more than half a delay buffer at both corners, one buffer at a
+    # time, measuring again after each, up to four
+    foreach name $partitions {
         set pin_buffer [$block findInst ${name}_clock_buffer]
         if {$pin_buffer eq "NULL"} {
             error "eco: $name has no clock pin buffer ${name}_clock_buffer"
         }
-        lassign [$pin_buffer getLocation] x y
         for {set added 0} {1} {incr added} {
-            set due 1
-            set leads {}
-            foreach corner {slow fast} {
-                set lead [expr {[dict get $mean_arrivals $corner] - [clock_arrival [get_pins $name/clk] $corner]}]
-                lappend leads [format %.1f $lead]
-                if {$lead - [dict get $lead_targets $corner] <= [dict get $buffer_delays $corner] / 2} {
-                    set due 0
-                }
-            }
-            if {!$due || $added == 3} {
+            set errors [lead_errors $name $mean_arrivals $lead_targets]
+            set due [expr {[lindex $errors 0] > [dict get $buffer_delays slow] / 2
+                && [lindex $errors 1] > [dict get $buffer_delays fast] / 2}]
+            if {!$due || $added == 4} {
                 break
             }
             add_clock_trim $block $master $pin_buffer $name
         }
-        puts [format "eco: %s delayed by %d %s, leads by %s ps at SS and FF (targets %.1f and %.1f ps)" $name \
-            $added $delay_master [join $leads { and }] [dict get $lead_targets slow] [dict get $lead_targets fast]]
+        puts [format "eco: %s delayed by %d %s, %+.1f and %+.1f ps from its lead targets at SS and FF (%.1f and %.1f ps)" \
+            $name $added $delay_master {*}$errors [dict get $lead_targets slow] [dict get $lead_targets fast]]
     }
 
     # Clock a memory later where the registers that write it miss setup at SS, a BUFx4 at a time while

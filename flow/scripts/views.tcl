@@ -97,22 +97,40 @@ if {![llength $delays]} {
 puts [format "views: %s clock-to-output %.1f to %.1f ps over %d arcs" $view_corner \
     [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] [llength $delays]]
 
-# Give the top the mean insertion delay of this corner, measured by the finishing stage with extracted
-# parasitics, because the top's tree clocks the partition ahead of its own registers by that much
+# Give the top the mean insertion delay of this corner at the register clock pins, macros left out, as the
+# model above carries it. The finishing stage measures with the clock port's driving cell, which added
+# 28 ps at SS on run r20a's partition and put its registers that much after the top's in flat timing.
 if {$view_corner in {slow fast}} {
-    set summary_file $level_dir/reports/final_summary.txt
-    if {![file exists $summary_file]} {
-        error "views: $summary_file is missing"
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set arrival ""
+        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[string match "*(clock prop)*" [$path tag]]} {
+                set time [expr {[$path arrival] * 1e12}]
+                if {$arrival eq "" || $time > $arrival} {
+                    set arrival $time
+                }
+            }
+        }
+        $paths finish
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
     }
-    set channel [open $summary_file]
-    set summary [read $channel]
-    close $channel
-    if {![regexp "insertion_${view_corner}_ps\\s+(\[0-9.\]+)" $summary -> insertion]} {
-        error "views: no insertion_${view_corner}_ps in $summary_file"
+    if {![llength $arrivals]} {
+        error "views: no propagated clock arrival at any register"
     }
+    set insertion [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
     set clock_file $views_dir/${level}_${view_corner}_clock.txt
     set channel [open $clock_file w]
     puts $channel "insertion_mean_ps $insertion"
     close $channel
-    puts "views: wrote $clock_file ($insertion ps)"
+    puts "views: wrote $clock_file ($insertion ps over [llength $arrivals] registers)"
 }
