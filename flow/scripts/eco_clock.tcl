@@ -239,3 +239,89 @@ foreach trim_master [list $master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]] 
 }
 puts [format "eco: free-running registers delayed by %s at %s, port skew %.1f ps at SS and %.1f ps at FF" \
     [expr {[llength $free_trims] ? [join $free_trims { and }] : "nothing"}] [$free_root getName] {*}$skews]
+
+# Put a delay buffer between a clock leaf and some of its registers, beside them, and return it
+proc delay_register_clocks {block master iterms name} {
+    set leaf [[lindex $iterms 0] getNet]
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        set register [$iterm getInst]
+        set protected [$register isDoNotTouch]
+        $register setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $register setDoNotTouch $protected
+    }
+    foreach {pin supply} {VDD VDD VSS VSS} {
+        [$buffer findITerm $pin] connect [$block findNet $supply]
+    }
+    $buffer setDoNotTouch 1
+    set wire [$leaf getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    sta::worst_slack_cmd max
+    return $buffer
+}
+
+# Return the worst setup at SS from a register and the worst hold at FF into it, in ps
+proc register_slacks {name} {
+    set cell [get_cells $name]
+    set slacks {}
+    foreach {from scene side} {1 slow max 0 fast min} {
+        if {$from} {
+            set paths [find_timing_paths -from $cell -scenes $scene -path_delay $side]
+        } else {
+            set paths [find_timing_paths -to [get_pins -of_objects $cell -filter "direction==input"] \
+                -scenes $scene -path_delay $side]
+        }
+        lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+    }
+    return $slacks
+}
+
+# Clock the registers that miss setup at SS from an input port a delay buffer later, where their own
+# outputs keep 50 ps of setup and their inputs 15 ps of hold at FF. On run r20b u_ingress.hash[0]_reg missed
+# by 14.9 ps behind the sector hash's five XOR levels and the 720 ps crossbar budget, with 645 ps of setup
+# on its outputs and 56 ps of hold at FF on its input, and the repair had no faster cell left there.
+set late_registers [dict create]
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -scenes slow -path_delay max \
+        -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]
+            || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    set clock [[$iterm getInst] findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+        set name [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+        dict lappend late_registers [[$clock getNet] getName] [list $clock $name]
+    }
+}
+set skewed 0
+dict for {leaf registers} $late_registers {
+    set clocks [lmap register $registers {lindex $register 0}]
+    set names [lmap register $registers {lindex $register 1}]
+    set buffer [delay_register_clocks $block $master $clocks ${leaf}_late_[incr skewed]]
+    set kept 1
+    foreach name $names {
+        lassign [register_slacks $name] output_setup input_hold
+        if {$output_setup < 50.0 || $input_hold < 15.0} {
+            set kept 0
+        }
+    }
+    if {!$kept} {
+        remove_clock_buffer $block $buffer
+    }
+    puts [format "eco: %s %s a %s later" [join $names {, }] [expr {$kept ? "clocked" : "not clocked"}] \
+        [$master getName]]
+}
