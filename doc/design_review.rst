@@ -494,17 +494,20 @@ project, as closely as the mutated netlist allows, and run on the bench.
        differences only while ``core_rst_n`` was low.
    * - 4, ``asu_fp32_lzc.sv`` line 23, one leading-zero count bit of lane
        2 stuck at 0
-     - Not caught. The normalize shift is 14 instead of 15 when the sum's
-       leading one lies 15 places down, which the cancellation cases of
-       ``+test=opcodes`` (16 to 23 places) never reach. A test with the
-       difference's leading one at every place in every lane, for equal
-       exponents, exponents one apart and exponents 1 to 24, caught it
-       (20 errors, every one on lane 2) and passed on the real RTL. It was
-       taken out again because sign-off's line-coverage build of the bench
-       then stopped in the assembler on a symbol defined twice in
-       Verilator's code for the bench's initial block, with the test as its
-       own run and inside ``+test=opcodes`` alike (run r20b). It is listed
-       as a missing test.
+     - Caught by ``+test=opcodes``, which now ends with the FADD
+       cancellation sweep: the difference's leading one at every place in
+       every lane, for equal exponents, exponents one apart and exponents
+       1 to 24. The normalize shift is 14 instead of 15 when the sum's
+       leading one lies 15 places down, which the earlier cancellation
+       cases (16 to 23 places) never reach. An RTL copy with the fault in
+       ``u_slice0`` fails with 11 errors, every one in a word that ALU
+       lane 2 computes, and none before the sweep. The sweep's first form,
+       with its loops unrolled, stopped sign-off's line-coverage build in
+       the assembler (run r20b): Verilator inlines each function call as
+       a lambda, and the bench's initial block then held about 63,000 of
+       them, past the 32,767 that GCC 12 numbers apart, so one symbol was
+       defined twice. The sweep's loops are now kept rolled, and the
+       block holds about 18,000.
    * - 17, ``asu_slice.sv`` line 74, the commit block's reset term stuck
        inactive
      - In the mutated netlist the fault drops the reset term from the 35
@@ -564,8 +567,11 @@ status names the last run that was read.
        1.999 and to 9 or 8 cycles in a scratch copy of the bench
    * - ``+test=opcodes``
      - Every opcode and lane pattern, FADD special cases, CAS masks,
-       illegal and empty masks
-     - passes (``make test``, run r14)
+       illegal and empty masks, then FADD cancellation with the leading
+       one at every place in every lane (alone: ``+test=fadd_cancel``)
+     - passes (``make test``, run r14; with the cancellation sweep,
+       ``tests/bench/run.sh`` and the partition's coverage check); fails
+       partition mutant 4 (see Surviving mutants)
    * - ``+test=ordering``
      - Same-line and same-index streams, 8 KB stride, hot line,
        ``commit_loop_cycles`` with a backlogged splitter

@@ -356,6 +356,41 @@ module asu_tb;
     end
   endtask
 
+  // Two binary32 words of opposite sign whose sum has its leading one at the given place below the hidden bit:
+  // kind 0 has equal exponents (places 0 to 22), kind 1 exponents one apart (places 0 to 23), and kind 2 the
+  // exponent place + 1 with a random place, so that the exponent may stop the count first
+  task automatic placed_cancelling_pair(input int kind, input int place, output logic [31:0] first,
+                                        output logic [31:0] second);
+    logic sign;
+    logic [7:0] exponent;
+    logic [22:0] mantissa;
+    int distance;
+    int offset;
+
+    // Draw the sign, the exponent and the distance
+    sign = random32()[0];
+    exponent = 8'(random_range(100, 150));
+    if (kind == 2) begin
+      exponent = 8'(place + 1);
+      place = random_range(0, (place > 1) ? 23 - place : 22);
+    end
+    distance = random_range(1 << place, (2 << place) - 1);
+
+    // Place the distance between the significands
+    if (kind == 1) begin
+      // Twice the larger significand less the smaller one is the distance in half units of the larger one's last
+      // place, so the larger mantissa is drawn where the smaller one stays within 23 bits
+      offset = distance - (1 << 23);
+      mantissa = 23'(random_range((offset > 0) ? (offset + 1) / 2 : 0, ((1 << 23) - 1 + offset) / 2));
+      first = {sign, exponent, mantissa};
+      second = {!sign, exponent - 8'd1, 23'(2 * int'(mantissa) - offset)};
+    end else begin
+      mantissa = 23'(random_range(0, (1 << 23) - 1 - distance));
+      first = {sign, exponent, mantissa + 23'(distance)};
+      second = {!sign, exponent, mantissa};
+    end
+  endtask
+
   function automatic logic [31:0] random_word();
     int pick;
     pick = random_range(0, 99);
@@ -1011,6 +1046,43 @@ module asu_tb;
     end
     drain("opcode chains", 15000);
     $display("[%0d] opcodes: 300 chained ops done", cycle);
+  endtask
+
+  // Cancelling binary32 sums with the leading one of the difference at every place, in every lane
+  task automatic test_fadd_cancel();
+    logic [1023:0] old_line;
+    logic [1023:0] operand;
+    logic [32:0] line;
+    logic [31:0] first;
+    logic [31:0] second;
+    int places;
+    string kind_names[3] = '{"equal exponents", "exponents one apart", "exponents 1 to 24"};
+
+    set_l2_all(READY_ALWAYS, READY_ALWAYS, READY_ALWAYS, 3, 12);
+    return_grant_policy = GRANT_ALWAYS;
+    wait_first_credit(200);
+
+    // Sweep the place in every lane, for each kind of exponent
+    // Keep these loops rolled. Unrolled, their inlined calls gave the initial block of sign-off's coverage build
+    // more lambdas than GCC can number, and the assembler stopped on a symbol defined twice.
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 3; kind++) begin
+      places = (kind == 0) ? 23 : 24;
+      /*verilator unroll_disable*/
+      for (int round = 0; round < places; round++) begin
+        line = 33'h0_0001_0800 + 33'(256 * kind + round);
+        /*verilator unroll_disable*/
+        for (int lane = 0; lane < 32; lane++) begin
+          placed_cancelling_pair(kind, (round + lane) % places, first, second);
+          {old_line[32*lane +: 32], operand[32*lane +: 32]} = chance(50) ? {first, second} : {second, first};
+        end
+        preload_line(line, old_line);
+        push_request(line, OP_FADD, 32'hFFFFFFFF, operand);
+      end
+      drain(kind_names[kind], 4000);
+      $display("[%0d] fadd_cancel: %s, leading one at each of %0d places in every lane", cycle, kind_names[kind],
+               places);
+    end
   endtask
 
   // Same-address order, the lock index and the op-table window
@@ -2681,7 +2753,11 @@ module asu_tb;
 
     case (test_name)
       "workload":   test_workload();
-      "opcodes":    test_opcodes();
+      "opcodes": begin
+        test_opcodes();
+        test_fadd_cancel();
+      end
+      "fadd_cancel": test_fadd_cancel();
       "ordering":   test_ordering();
       "credits":    test_credits();
       "l2_stall":   test_l2_stall();
