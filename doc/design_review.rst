@@ -505,9 +505,11 @@ project, as closely as the mutated netlist allows, and run on the bench.
        with its loops unrolled, stopped sign-off's line-coverage build in
        the assembler (run r20b): Verilator inlines each function call as
        a lambda, and the bench's initial block then held about 63,000 of
-       them, past the 32,767 that GCC 12 numbers apart, so one symbol was
-       defined twice. The sweep's loops are now kept rolled, and the
-       block holds about 18,000.
+       them. The duplicate symbol fits a 16-bit lambda count in GCC 12,
+       which was inferred from the failure and not read in GCC's source.
+       The sweep's loops are now kept rolled, and the block holds about
+       18,000. The partition's sign-off of run r21 (``slice_r21b``)
+       caught the mutant in its own draw.
    * - 17, ``asu_slice.sv`` line 74, the commit block's reset term stuck
        inactive
      - In the mutated netlist the fault drops the reset term from the 35

@@ -341,12 +341,13 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 
-# Legalize with the untouched cells locked, so that only new and resized cells move
+# Legalize with the untouched cells locked, so that only new, resized and moved cells move
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [dict get $places $name] eq [$inst getLocation]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

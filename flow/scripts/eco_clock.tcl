@@ -289,8 +289,8 @@ proc register_slacks {name} {
     return $slacks
 }
 
-# Clock the registers that miss setup at SS from an input port a delay buffer later, where their own
-# outputs keep 50 ps of setup and their inputs 15 ps of hold at FF. On run r20b u_ingress.hash[0]_reg missed
+# Clock each register that misses setup at SS from an input port a delay buffer later, where its own
+# outputs keep 50 ps of setup and its inputs 15 ps of hold at FF. On run r20b u_ingress.hash[0]_reg missed
 # by 14.9 ps behind the sector hash's five XOR levels and the 720 ps crossbar budget, with 645 ps of setup
 # on its outputs and 56 ps of hold at FF on its input, and the repair had no faster cell left there.
 set late_registers [dict create]
@@ -303,25 +303,17 @@ foreach path [find_timing_paths -from [all_inputs -no_clocks] -scenes slow -path
     }
     set clock [[$iterm getInst] findITerm CLK]
     if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-        set name [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-        dict lappend late_registers [[$clock getNet] getName] [list $clock $name]
+        dict set late_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] $clock
     }
 }
 set skewed 0
-dict for {leaf registers} $late_registers {
-    set clocks [lmap register $registers {lindex $register 0}]
-    set names [lmap register $registers {lindex $register 1}]
-    set buffer [delay_register_clocks $block $master $clocks ${leaf}_late_[incr skewed]]
-    set kept 1
-    foreach name $names {
-        lassign [register_slacks $name] output_setup input_hold
-        if {$output_setup < 50.0 || $input_hold < 15.0} {
-            set kept 0
-        }
-    }
+dict for {name clock} $late_registers {
+    set buffer [delay_register_clocks $block $master [list $clock] [[$clock getNet] getName]_late_[incr skewed]]
+    lassign [register_slacks $name] output_setup input_hold
+    set kept [expr {$output_setup >= 50.0 && $input_hold >= 15.0}]
     if {!$kept} {
         remove_clock_buffer $block $buffer
     }
-    puts [format "eco: %s %s a %s later" [join $names {, }] [expr {$kept ? "clocked" : "not clocked"}] \
-        [$master getName]]
+    puts [format "eco: %s %s a %s later (outputs setup %.1f ps, input hold %.1f ps at FF)" $name \
+        [expr {$kept ? "clocked" : "not clocked"}] [$master getName] $output_setup $input_hold]
 }
