@@ -432,6 +432,25 @@ lines and the figures before and after.
        -4.7 ps at FF behind ``u_slice0``'s ``l2_wr_ready``, whose
        registers landed 21.4 ps after the top's at FF, beyond the margin
        (open, record ``runs/r20_clean_build.rst``)
+   * - C23
+     - Run r20b: clock slew 85.1 ps at TT at 16 pins, port skew 65.2 ps
+       at SS, and ``u_slice0``'s registers 29.9 ps after the top's at SS
+       in flat timing. The tree stage balances with estimated wires,
+       which read the free-running registers about 49 ps late at SS
+       against extraction, and it aims each partition at an insertion
+       measured through the clock port's driving cell (314.8 ps at SS,
+       284.9 ps as the timing view carries it).
+     - The partition's views give the insertion from the view session.
+       The top's ECO balances the clock on the extracted wires: it splits
+       leaves over 50 ps of slew, delays the free-running registers while
+       the port skew narrows, pulls late partitions forward and trims
+       early ones, and clocks registers that miss setup from an input
+       port later where their outputs and hold allow.
+     - Run r21: sign-off clocks pass (port skew 46.7 ps at SS, clock
+       slew 44.6 ps at TT), and flat timing puts every partition within
+       14.9 ps of the top's mean at SS. Setup at SS is -4.6 ps at
+       ``u_ingress.bank_sector[7]_reg``, whose input hold could not take
+       the clock delay (open, record ``runs/r21_clock_balance.rst``)
 
 
 Surviving mutants

@@ -54,7 +54,7 @@ clocks.
 The block has its own clock trees. The table gives the insertion delay from
 each clock pin to the registers behind it, as the late arrival with
 extracted parasitics (5% derate included), averaged over the registers.
-The top's rows come from flat timing of run r20b, which reads each
+The top's rows come from flat timing of run r21, which reads each
 partition's netlist and parasitics in place.
 
 .. list-table::
@@ -66,30 +66,32 @@ partition's netlist and parasitics in place.
      - FF (ps)
      - Source
    * - Partition ``clk`` pin to its registers
-     - 314.8
-     - 193.7
-     - Partition views, run r20a
+     - 284.9
+     - 182.1
+     - Partition timing views (run r20a's database, measured in run r21)
    * - Top ``clk`` pin to the top's 6,238 registers
-     - 649.7 (561.7 to 719.9)
-     - 412.4 (348.9 to 449.5)
-     - Flat timing, run r20b
+     - 686.3 (608.3 to 736.2)
+     - 433.0 (374.6 to 475.2)
+     - Flat timing, run r21
    * - Top ``hclk`` pin to its 43 registers
-     - 264.2
-     - 179.1
-     - Flat timing, run r20b
+     - 264.5
+     - 179.4
+     - Flat timing, run r21
    * - Top ``clk`` pin to the registers of ``u_slice0`` to ``u_slice3``
-     - 679.6, 645.3, 671.9, 636.4
-     - 433.8, 399.5, 417.1, 401.3
-     - Flat timing, run r20b
+     - 672.2, 680.6, 701.2, 688.9
+     - 428.6, 421.7, 434.7, 431.9
+     - Flat timing, run r21
 
-A partition's registers are therefore clocked within 30 ps of the top's own
-registers on average at SS and 22 ps at FF. The partition's own figure of
-314.8 ps is measured with the partition alone; inside the top its registers
-sit about 285 ps after its clock pin at SS (run r19a).
+A partition's registers are therefore clocked within 15 ps of the top's own
+registers on average at SS and 12 ps at FF. The partition's figure is
+measured as its timing views see the clock pin, without a driving cell at
+the pin.
 
 The port budgets count from the register nearest the mean arrival over the
 top's registers, which the hand-off SDC names by ``-reference_pin``. On run
-r20b its arrival was 649.6 ps at SS (late) and 359.9 ps at FF (early).
+r21 that register was ``u_request_buffer.remaining[58][0]_reg``, with a
+late arrival of 686.3 ps at SS in sign-off's setup report; its early
+arrival at FF was not read.
 Balance your trees so that the block's clock pins are clocked that much
 ahead of your registers at the crossbar, the L2 slices and the fabric.
 
@@ -364,12 +366,12 @@ estimates:
 Known limits
 ============
 
-* The partition passes sign-off (run r20a). The top of run r20b misses
-  setup at SS by 14.9 ps at ``u_ingress.hash[0]_reg`` and by 1.3 ps at
-  ``u_ingress.bank_sector[7]_reg``, both behind the crossbar address
-  inputs. Flat timing also misses hold at FF by 4.7 ps behind
-  ``u_slice0``'s ``l2_wr_ready``. If you time the block flat, expect these
-  three endpoints. The project status table gives the targets against the
+* The partition passes sign-off (runs r20a and r21). The top of run r21
+  misses setup at SS by 4.6 ps at ``u_ingress.bank_sector[7]_reg`` and at
+  one more endpoint, behind the crossbar address inputs. Flat timing also
+  misses hold at FF by 1.7 ps at
+  ``u_request_buffer.gen_bank[1].u_queue.request_entry_q[2]_reg``, behind
+  ``u_slice1``. If you time the block flat, expect these endpoints. The project status table gives the targets against the
   figures measured so far.
 * One hot line completes one op every λ + 16 cycles, where λ is the L2 read
   latency, and different lines with the same 6-bit lock index serialize in a

@@ -95,6 +95,12 @@ r20b   asu_top    9b3d83f       route (DR)    --       --      --      --       
 r20b   asu_top    9b3d83f       ECO round 1   -11.6    -0.01   +3.7    0         0     --     r20_clean_build.rst
 r20b   asu_top    9b3d83f       ECO, finish   -11.9    -0.01   +5.2    0         0     9,600  r20_clean_build.rst
 r20b   asu_top    9b3d83f       sign-off      -14.9    -0.02   +4.4    0         0     9,600  r20_clean_build.rst
+r21    asu_slice  64693dd       sign-off      +8.7     0.0     +4.8    0         0     5,481  r21_clock_balance.rst
+r21    asu_top    9f1d4bb       clock tree    -38.0    -0.37   +0.2    --        --    9,487  r21_clock_balance.rst
+r21    asu_top    9f1d4bb       route (GR)    -5.7     -0.01   +4.3    0         --    9,499  r21_clock_balance.rst
+r21    asu_top    7f428de       ECO round 1   -47.5    -0.06   -12.7   0         0     --     r21_clock_balance.rst
+r21    asu_top    7f428de       ECO, finish   -3.9     -0.00   -2.1    0         0     9,586  r21_clock_balance.rst
+r21    asu_top    7f428de       sign-off      -4.6     -0.00   +0.3    0         0     9,586  r21_clock_balance.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and

@@ -11,60 +11,59 @@ yield-approved cell list that a script derives from the installed Liberty.
 
 ![asu_slice, routed and signed off (run r20a)](runs/asu_slice_final.png)
 
-![asu_top routed (run r20b)](runs/asu_top_final.png)
+![asu_top routed (run r21)](runs/asu_top_final.png)
 
 ![asu_top static IR drop at sign-off (run r19a)](runs/asu_top_ir_r19a.png)
 
-**Status: the partition passes sign-off; the top fails it on setup (-14.9 ps at two endpoints) and clock skew and slew.** RTL freeze is declared
+**Status: the partition passes sign-off; the top misses setup by 4.6 ps at two endpoints, and every other sign-off check passes.** RTL freeze is declared
 at commit 00ebd08. Two changes to the top followed it (the design plan, RTL freeze): the ingress registers the sector
 hash, and each request-buffer bank writes one cycle later from registers beside the bank. The partition's sources are
 unchanged.
 
-Run r20 is a `make signoff` in a separate checkout of commits 5f9973f and 9b3d83f (record
-`runs/r20_clean_build.rst`). It rebuilt the partition with 15 ps more margin on its L2 inputs, and the partition's
-`signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (run r20a: setup +8.7 ps at SS, hold +4.8 ps at FF,
-static IR drop 0.367%). The top was rebuilt from synthesis. Every SRAM now leads its writers by 29.3 ps or more at FF.
-The top's `signoff run signoff/asu_top.toml` gives **SIGNOFF FAIL** (run r20b, `build/signoff/top_r20b3`): 26 checks
-pass, hold +4.4 ps at FF and static IR drop 2.40% among them. Setup at SS misses by 14.9 ps at
-`u_ingress.hash[0]_reg` and by 1.3 ps at one more register, behind the sector hash's five XOR levels and the 720 ps
-crossbar input budget (open). The clock checks fail on port skew (65.2 ps against 55.6 ps at 444 port registers) and
-on clock slew at TT (85.1 ps against 60 ps at 16 pins). The levels check read a partition sign-off that had failed
-coverage with a bench test that was taken out again, and the record check compares with run r19a's recorded figures.
-Each stands in `signoff/pending`. Of the project's own checks, flat timing fails on the same setup paths and on
-hold by 4.7 ps at FF behind `u_slice0`'s `l2_wr_ready`, where that partition's registers land 21.4 ps after the
-top's own, and the four-state run finds `scan_out` unknown in one sample during reset. The others pass, the layout
-report among them. The `make signoff` run was stopped after the top's views, and sign-off and the own checks were
-run with the recipe's commands in the same checkout, so one uninterrupted `make signoff` has not yet completed.
+Run r21 (record `runs/r21_clock_balance.rst`) rebuilt the top from its clock tree on the partition of run r20a, with
+the partition's insertion taken as its timing views carry it and the clock balanced again on the extracted wires in
+the top's ECO. The partition's `signoff run signoff/asu_slice.toml` with the current bench gives **SIGNOFF PASS**
+(`slice_r21b`: setup +8.7 ps at SS, hold +4.8 ps at FF, static IR drop 0.367%, all 30 drawn mutants but one
+equivalent and one set aside caught). The top's `signoff run signoff/asu_top.toml --record` (`top_r21`) passes 26
+checks, clock port skew (46.7 ps at SS against 55.6 ps) and clock slew (44.6 ps at TT against 60 ps) among them,
+with hold +0.3 ps at FF and static IR drop 2.41%. Setup at SS misses by 4.6 ps at `u_ingress.bank_sector[7]_reg`
+and one more endpoint, behind the sector hash and the 720 ps crossbar input budget. That run failed clocks, levels
+and record only on pending rows that nothing failed under any more, and these rows are removed. A second run with the
+corrected list (`top_r21b`) is reported in the run record. Of the project's own checks, flat timing fails on the
+same setup paths and on hold by 1.7 ps at FF at one endpoint behind `u_slice1`, and the four-state run finds four
+partition scan outputs unknown at the fourth clk edge of reset, because the partition of run r20a ends chain 1 on a
+register without reset. The scan flush, both cell reports, both layout reports and the power-source check pass. The
+build ran in a separate checkout as `make slice-views top-views` followed by the sign-off and own-check commands, not
+as one uninterrupted `make signoff`, so release 1.0 is not made.
 
-The bench now starts every flop at a random value. Of the partition's six mutant survivors, five are equivalent or
-change only what the interface leaves free. The test that catches the sixth (a leading-zero count bit of the FADD)
-is not in the bench, because with it sign-off's coverage build stopped in the assembler (design review, Surviving
-mutants).
+The bench starts every flop at a random value. It now also sweeps FADD cancellation with the leading one at every
+place in every lane, which catches the partition's mutant 4. Of its other five survivors, each is equivalent or
+changes only what the interface leaves free (design review, Surviving mutants).
 
-The previous top, run r19a, passed sign-off with the SRAM clock lead of banks 0 and 3 missed. The table below gives
+The last top that passed sign-off, run r19a, missed the SRAM clock lead of banks 0 and 3. The table below gives
 each target against its measured figure and the run that gave it; `runs/README.rst` has the table of runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +8.7 ps (sign-off); top: -14.9 ps at 2 endpoints (sign-off, missed, open); flat timing -14.9 ps at the same 2 endpoints (missed) | r20a, r20b |
-| Hold at FF | 0 ps | partition +4.8 ps (sign-off); top +4.4 ps (sign-off); flat timing -4.7 ps at 1 endpoint (missed) | r20a, r20b |
-| SRAM clock lead (R19) | 25 ps | partition 28.4 ps or more at FF; top 29.3 ps or more at FF (own layout reports; r19a missed banks 0 and 3 by up to 79.7 ps) | r20a, r20b |
-| Clock skew at partition port registers | 55.6 ps | partition: sign-off clocks PASS; top port registers 65.2 ps at SS (missed) and clock slew 85.1 ps at TT against 60 ps at 16 pins (missed; r19a 45.7 and 52.6 ps) | r20a, r20b |
+| Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +8.7 ps (sign-off); top: -4.6 ps at 2 endpoints (sign-off, missed, open; r20b -14.9 ps); flat timing -4.6 ps at the same 2 endpoints (missed) | r20a, r21 |
+| Hold at FF | 0 ps | partition +4.8 ps (sign-off); top +0.3 ps (sign-off); flat timing -1.7 ps at 1 endpoint (missed; r20b -4.7 ps) | r20a, r21 |
+| SRAM clock lead (R19) | 25 ps | partition 28.4 ps or more at FF; top 28.6 ps or more at FF (own layout reports; r19a missed banks 0 and 3 by up to 79.7 ps) | r20a, r21 |
+| Clock skew at partition port registers | 55.6 ps | partition: sign-off clocks PASS; top port registers 46.7 ps at SS and clock slew 44.6 ps at TT against 60 ps (sign-off clocks PASS; r20b 65.2 and 85.1 ps) | r20a, r21 |
 | Setup / hold uncertainty | 30 / 8 ps | in both SDCs, checked by sign-off (sdc PASS) | r05, r07 |
 | Crossbar budgets | 720 ps in and out | in the SDC, `--early` sdc PASS | r05 |
 | L2 budgets | 390 ps in and out (420 inside the partition) | in the SDCs, sign-off sdc PASS on the partition; the partition's L2 inputs also allow 15 ps each way for clock alignment (-max 435 ps, -min -15 ps) since run r20 | r05, r07 |
 | AHB-Lite budgets | 50% of 3.333 ns | in the SDC, `--early` sdc PASS | r05 |
 | Sustained rate (`cycles_per_atomic`) | 2.0 | 2.000 | r04 |
 | Commit loop (`commit_loop_cycles`) | 10 | 9 | r04 |
-| Banned cells | 0 at each level | 0 at both levels (own cell report on the final databases) | r20a, r20b |
-| SLVT share | 25% at each level | partition 2.32%, top 3.57% of instances (3.41% of cell area) | r20a, r20b |
+| Banned cells | 0 at each level | 0 at both levels (own cell report on the final databases) | r20a, r21 |
+| SLVT share | 25% at each level | partition 2.32%, top 4.18% of instances (4.11% of cell area) | r20a, r21 |
 | Partition starting utilization | 54% | 53.2% at the floorplan | r07 |
 | Channels between partitions | 12 um at most | 10.37 um | r03 |
 | Static IR drop, partition | 0.5% | 0.367% (sign-off; 0.544% before the ECO's straps in r11b) | r20a |
-| Static IR drop, top | 2.5% | 2.40% (sign-off; r19a 1.97% VDD and 2.05% VSS; r13c 3.37% and 3.59% with the old grid) | r20b |
-| Coverage | 90% of lines and branches | partition sign-off coverage PASS, 100% of lines and 100% of branches | r20a |
+| Static IR drop, top | 2.5% | 2.41% VDD and 2.28% VSS (sign-off; r19a 1.97% and 2.05%; r13c 3.37% and 3.59% with the old grid) | r21 |
+| Coverage | 90% of lines and branches | sign-off coverage PASS at both levels, partition 100% of lines and 100% of branches | r21 |
 | Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,446 final | r20a |
-| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b |
+| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final; r21 (r20b from the tree): 58,762 final | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b, r21 |
 | Top global route overflow (R8) | none | 0 tracks (3,986 before the fixes of r12) | r12, r13 |
 
 ## What you need
