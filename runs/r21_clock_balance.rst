@@ -103,7 +103,13 @@ second round changed no clock buffer except one trim ahead of ``u_slice3``.
 
 Levels and record failed only because their pending rows had nothing left
 under them. The rows were removed (commit f3a4856), and the sign-off was
-run again without ``--record`` as ``top_r21b``.
+run again without ``--record``:
+
+.. code-block:: text
+
+   signoff run signoff/asu_top.toml   (top_r21b)
+   SIGNOFF OPEN asu_top (not signed off): 29 passed; open: slack;
+         not applicable: frozen, antenna, rebuilt, faults
 
 =====================================  ==============  ==============
 Figure                                 r20b            r21
