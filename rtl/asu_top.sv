@@ -195,9 +195,14 @@ module asu_top
   logic [31:0]                 config_read_data;
 
   logic                        unused_inputs;
+  logic [15:0]                 slice_scan_out;
 
   // Scan chains of the top are stitched in the flow
   assign scan_out[23:16] = '0;
+
+  // Hold the partitions' scan outputs low outside test mode, since a partition's chain can end on a
+  // register without reset
+  assign scan_out[15:0] = test_mode ? slice_scan_out : '0;
   assign unused_inputs = ^{scan_in[23:16], hburst, hprot, hmastlock};
 
   // Resets
@@ -447,7 +452,7 @@ module asu_top
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[3:0]),
-    .scan_out           (scan_out[3:0]),
+    .scan_out           (slice_scan_out[3:0]),
     .split_valid        (split_valid[0]),
     .split_seq          (split_seq),
     .split_addr         (split_addr),
@@ -491,7 +496,7 @@ module asu_top
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[7:4]),
-    .scan_out           (scan_out[7:4]),
+    .scan_out           (slice_scan_out[7:4]),
     .split_valid        (split_valid[1]),
     .split_seq          (split_seq),
     .split_addr         (split_addr),
@@ -535,7 +540,7 @@ module asu_top
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[11:8]),
-    .scan_out           (scan_out[11:8]),
+    .scan_out           (slice_scan_out[11:8]),
     .split_valid        (split_valid[2]),
     .split_seq          (split_seq),
     .split_addr         (split_addr),
@@ -579,7 +584,7 @@ module asu_top
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[15:12]),
-    .scan_out           (scan_out[15:12]),
+    .scan_out           (slice_scan_out[15:12]),
     .split_valid        (split_valid[3]),
     .split_seq          (split_seq),
     .split_addr         (split_addr),
