@@ -324,6 +324,91 @@ if {[sta::worst_slack_scene slow max] < $setup_margin * 1e-12} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_iterations -verbose
 }
 
+# Buffer the side loads off a driver on a path that the repair leaves under its margin at SS, where the side
+# loads keep their own margin. The repair's load splitting needs estimated wires and fails on extracted ones
+# (RSZ-0075): on run r21's second round an AOI21x1 in the sector hash drove 13 fF over four loads at 95 ps of
+# slew, and u_ingress.bank_sector[7]_reg stayed 3.9 ps short there, and 4.6 ps at sign-off.
+proc split_side_loads {block master setup_margin endpoints} {
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    set split 0
+    # Take the endpoints first and each path again, since a netlist change frees the paths found before it
+    set ends [lmap path [find_timing_paths -scenes slow -path_delay max -group_path_count $endpoints \
+        -endpoint_path_count 1 -slack_max $setup_margin] {get_property $path endpoint}]
+    foreach endpoint $ends {
+        set path [lindex [find_timing_paths -to $endpoint -scenes slow -path_delay max] 0]
+        set slack [get_property $path slack]
+        set iterms [lmap point [get_property $path points] {sta::sta_to_db_pin [get_property $point pin]}]
+        for {set index 0} {$index + 1 < [llength $iterms] && $slack < $setup_margin} {incr index} {
+            set driver [lindex $iterms $index]
+            set load [lindex $iterms [expr {$index + 1}]]
+            if {$driver eq "NULL" || $load eq "NULL" || ![$driver isOutputSignal]
+                    || [[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] isSequential]} {
+                continue
+            }
+            set net [$driver getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} {
+                continue
+            }
+            set side {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getInst] ne [$load getInst]
+                        && ![[$iterm getInst] isDoNotTouch]} {
+                    lappend side $iterm
+                }
+            }
+            if {![llength $side]} {
+                continue
+            }
+            set name split_load_[expr {$split + 1}]
+            # The database keeps the escapes of bus brackets in instance names, as get_pins wants them
+            set side_pins [lmap iterm $side {
+                get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }]
+            insert_buffer -buffer_cell $master -load_pins $side_pins \
+                -location [lmap value [[$driver getInst] getLocation] {expr {$value / $microns}}] \
+                -buffer_name $name -net_name ${name}_net
+            # insert_buffer may append a number to the names given: find the buffer behind the side loads
+            set buffer NULL
+            foreach iterm [[[lindex $side 0] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set buffer [$iterm getInst]
+                }
+            }
+            if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $master} {
+                error "eco: insert_buffer put no $master ahead of the side loads of [[$driver getInst] getName]"
+            }
+            set name [$buffer getName]
+            # Read each slack before the next search, which frees the paths of the one before
+            set after [find_timing_paths -to $endpoint -scenes slow -path_delay max]
+            set new_slack [expr {[llength $after] ? [get_property [lindex $after 0] slack] : 1e6}]
+            set side_paths [find_timing_paths -through [get_pins $name/Y] -scenes slow -path_delay max]
+            set side_slack [expr {[llength $side_paths] ? [get_property [lindex $side_paths 0] slack] : 1e6}]
+            if {$new_slack < $slack + 1.0 || $side_slack < $setup_margin} {
+                # Take the buffer out again in odb, since remove_buffers with an unmatched name strips every
+                # buffer
+                set buffered_net [[$buffer findITerm Y] getNet]
+                foreach iterm $side {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $buffered_net
+                sta::worst_slack_cmd max
+                continue
+            }
+            incr split
+            puts [format "eco: %s: %d side loads off %s buffered by %s, %.1f to %.1f ps (side loads %.1f ps)" \
+                [get_full_name $endpoint] [llength $side] [[$driver getInst] getName] $name $slack $new_slack \
+                $side_slack]
+            set slack $new_slack
+        }
+    }
+    puts "eco: $split side loads split on paths under $setup_margin ps at SS"
+}
+if {[dict get {asu_slice 0 asu_top 1} $level]} {
+    split_side_loads $block BUFx2_ASAP7_75t_L $setup_margin 50
+}
+
 # Add the partition's own on-chip variation to the checks into its views for the hold repair.
 # write_timing_model folds no derate into a view's setup and hold checks: on run r18b the view's hold check
 # of u_slice3/l2_rd_data_data[239] was 130 ps at FF where flat timing read 141.5 ps (5% of 191 ps of
@@ -338,6 +423,18 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
     set_clock_uncertainty -setup [expr {30 + $view_setup_variation}] $partition_clocks
     puts "eco: hold repair counts $view_hold_variation ps of hold and $view_setup_variation ps of setup\
         variation at [llength $partition_clocks] partition clock pins"
+
+    # The views' clock-to-output arcs carry no variation either, and set_timing_derate does not reach them:
+    # flat timing of run r21 read u_slice1/opnd_req_entry[2] 13 ps earlier at FF than its view did (5% of
+    # 254 ps), and missed hold by 1.7 ps at u_request_buffer.gen_bank[1].u_queue.request_entry_q[2]_reg, which
+    # the view passed at 11.3 ps. The registers that partition outputs feed (their clock pins are CLK, the
+    # macros' and partitions' clk) get 10 ps more hold uncertainty, which with the hold margin puts that path
+    # at 15 ps on its view and about 2 ps flat. On run r21's final database 262 of them lie under it.
+    set partition_outputs [get_pins -of_objects [get_cells -filter "ref_name == asu_slice" *] -filter "direction==output"]
+    set fed_clocks [get_pins -of_objects [get_fanout -from $partition_outputs -endpoints_only -flat -only_cells] \
+        -filter "name == CLK"]
+    set_clock_uncertainty -hold [expr {8 + 10}] $fed_clocks
+    puts "eco: hold repair counts 10 ps of variation at [llength $fed_clocks] register clock pins behind partition outputs"
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 
