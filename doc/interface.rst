@@ -177,7 +177,7 @@ sets of ports.
    * - ``test_mode``
      - in
      - 1
-     - Opens every clock gate
+     - Opens every clock gate and passes the partitions' scan outputs
    * - ``scan_in``, ``scan_out``
      - in, out
      - 24 each
@@ -752,5 +752,9 @@ Chains              Contents                      Clock
 23                  AHB-Lite bridge               hclk
 ==================  ============================  ==============
 
-In RTL every ``scan_out`` bit is tied to 0 and ``scan_in`` and ``scan_en``
-are unused. The chains are stitched in the flow.
+In RTL the top's ``scan_out[23:16]`` are tied to 0, and ``scan_in[23:16]``
+and ``scan_en`` are unused at the top. The chains are stitched in the flow.
+The partitions' chains reach ``scan_out[15:0]`` through an AND with
+``test_mode``, so those bits are 0 in functional mode. A partition chain can
+end on a register without reset, which would otherwise leave its bit unknown
+for the first clk edges of reset.
