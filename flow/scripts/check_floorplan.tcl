@@ -409,7 +409,28 @@ proc output_net {inst} {
     }
     return $nets
 }
-# Find the next chain element behind a net, through any tree of buffers and inverters
+# Pass an AND gate only when its other inputs come from test_mode, directly or through buffers
+proc opened_by_test_mode {inst load} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $load} {
+            continue
+        }
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 32 && $net ne "NULL" && [$net getBTerms] eq ""} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+                return 0
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$net eq "NULL" || [lmap bterm [$net getBTerms] {$bterm getName}] ne "test_mode"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Find the next chain element behind a net, through any tree of buffers, inverters and test-mode gates
 proc scan_successor {net} {
     set frontier [list $net]
     set seen [dict create]
@@ -436,7 +457,8 @@ proc scan_successor {net} {
                 if {[string match SDF* $master] && $pin eq "SI"} {
                     return [list flop $inst]
                 }
-                if {[regexp {^(BUF|INV|HB)} $master]} {
+                if {[regexp {^(BUF|INV|HB)} $master]
+                    || ([string match AND* $master] && [opened_by_test_mode $inst $iterm])} {
                     lappend next_frontier {*}[output_net $inst]
                 }
             }

@@ -50,6 +50,44 @@ def replace_pin(text, flop, pin, replacement):
     return text[:start] + body + text[end:], net, start
 
 
+# Find the cell that drives a net, as (master, name, statement body), or None for a port or an undriven net
+def driver(text, net):
+    match = re.search(r"\.Y\(\s*" + re.escape(net) + r"\s*\)", text)
+    if not match:
+        return None
+    start = text.rfind(";", 0, match.start()) + 1
+    master, name = text[start:match.start()].split()[:2]
+    return master, name, text[start:text.index(");", match.end()) + 2]
+
+
+def input_nets(body):
+    return dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body))
+
+
+# Walk back from a net through buffers to the first other cell
+def source(text, net):
+    for _ in range(64):
+        found = driver(text, net)
+        if not found or not re.match(r"(BUF|HB)", found[0]):
+            return net, found
+        net = input_nets(found[2])["A"]
+    sys.exit(f"cases: more than 64 buffers ahead of {net}")
+
+
+# Move the input of a scan output gate that test_mode opens onto another net
+def regate(text, chain, replacement):
+    _, gate = source(text, f"scan_out[{chain}]")
+    if not gate or not gate[0].startswith("AND"):
+        sys.exit(f"cases: no AND gate ahead of scan_out[{chain}]")
+    master, name, body = gate
+    held = [pin for pin, net in input_nets(body).items() if pin != "Y" and source(text, net)[0] == "test_mode"]
+    if len(held) != 1:
+        sys.exit(f"cases: {master} {name} has {len(held)} inputs from test_mode")
+    text, _, _ = replace_pin(text, name, held[0], replacement)
+    print(f"cases: moved {held[0]} of {master} {name} from test_mode to {replacement}")
+    return text
+
+
 def make(case, netlist, chains, folder):
     edits, _ = read_case(case)
     with open(netlist) as channel:
@@ -84,6 +122,8 @@ def make(case, netlist, chains, folder):
             if count == 0:
                 sys.exit("cases: the netlist has no clock gate")
             print(f"cases: tied {edit[1]} of {count} clock gates to {edit[2]}")
+        elif kind == "gate":
+            text = regate(text, edit[1], "1'b" + edit[2] if edit[2] in ("0", "1") else edit[2])
         elif kind == "duplicate":
             start, end = statement(text, flop_at(edit[1], edit[2]))
             text = text[:end] + "\n" + text[start:end] + text[end:]

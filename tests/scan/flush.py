@@ -301,6 +301,8 @@ def classify(cell):
                 return ("buffer", inputs[0], outputs[0])
             if table == [1, 0]:
                 return ("inverter", inputs[0], outputs[0])
+    if not cell.state and len(inputs) > 1 and len(outputs) == 1 and outputs[0] in cell.functions:
+        return ("gate", outputs[0])
     return ("other",)
 
 
@@ -521,6 +523,48 @@ class Tracer:
             net = self.connections[module_name][driver[2]].get(kind[1], "")
         return "a loop"
 
+    # Trace a gate input back to test_mode, which the flush holds at 1
+    def held_value(self, module_name, net):
+        drivers = self.driver_map(module_name)
+        inverted = 0
+        for _ in range(256):
+            if not net:
+                return None, "nothing"
+            if net.startswith("1'b"):
+                return None, net
+            driver = drivers.get(net)
+            if driver is None:
+                return None, f"undriven net {plain(net)}"
+            if driver[0] == "port":
+                return (1 - inverted, net) if net == "test_mode" else (None, f"port {plain(net)}")
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            _, master, name, _ = driver
+            kind = self.kinds.get(master, ("other",))
+            if kind[0] not in ("buffer", "inverter"):
+                return None, f"{master} {plain(name)}"
+            inverted ^= kind[0] == "inverter"
+            net = self.connections[module_name][name].get(kind[1], "")
+        return None, "a loop"
+
+    # Find the one input that a gate passes on, in phase or inverted, once test_mode holds the others
+    def gate_input(self, module_name, master, name):
+        cell = self.cells[master]
+        pins = self.connections[module_name][name]
+        inputs = [pin for pin, direction in cell.pins.items() if direction == "input"]
+        held = {pin: self.held_value(module_name, pins.get(pin, "")) for pin in inputs}
+        free = [pin for pin in inputs if held[pin][0] is None]
+        if not free:
+            return "all of whose inputs come from test_mode"
+        if len(free) > 1:
+            return f"which test_mode alone does not open ({', '.join(f'{pin} from {held[pin][1]}' for pin in free)})"
+        values = {pin: held[pin][0] for pin in inputs}
+        table = [evaluate(cell.functions[self.kinds[master][1]], {**values, free[0]: value}) for value in (0, 1)]
+        if table not in ([0, 1], [1, 0]):
+            return f"which does not pass {free[0]} on with test_mode at 1"
+        return free[0], table == [1, 0]
+
     # Trace a chain back to its scan input
     def trace(self, module_name, out_bit):
         key = (module_name, out_bit)
@@ -530,6 +574,7 @@ class Tracer:
         stages = []
         inversions = 0
         buffers = 0
+        gates = 0
         visited = set()
         net = out_bit
         result = None
@@ -556,12 +601,17 @@ class Tracer:
                     if "error" in inner:
                         result = {"error": f"inside {plain(name)}: {inner['error']}"}
                         continue
+                    held, source = self.held_value(module_name, pins.get("test_mode", ""))
+                    if inner["gates"] and held != 1:
+                        result = {"error": f"gates inside {plain(name)} need test_mode, which comes from {source}"}
+                        continue
                     for flop, clock, inverting in reversed(inner["stages"]):
                         if clock in self.modules[master].directions:
                             clock = self.clock_of(module_name, pins.get(clock, ""))
                         stages.append((f"{plain(name)}/{flop}", clock, inverting))
                     inversions += inner["inversions"]
                     buffers += inner["buffers"]
+                    gates += inner["gates"]
                     net = pins.get(inner["start"], "")
                 elif kind[0] == "scan_flop":
                     stages.append((plain(name), self.clock_of(module_name, pins.get("CLK", "")), kind[2]))
@@ -574,11 +624,20 @@ class Tracer:
                     net = pins.get(kind[1], "")
                     if not net:
                         result = {"error": f"input of {plain(name)} is unconnected"}
+                elif kind[0] == "gate":
+                    passed = self.gate_input(module_name, master, name)
+                    if isinstance(passed, str):
+                        result = {"error": f"net {plain(net)} is driven by {master} {plain(name)}, {passed}"}
+                    else:
+                        inversions += passed[1]
+                        gates += 1
+                        net = pins[passed[0]]
                 else:
                     result = {"error": f"net {plain(net)} is driven by {master} {plain(name)}"}
         result["stages"] = list(reversed(stages))
         result["inversions"] = inversions
         result["buffers"] = buffers
+        result["gates"] = gates
         self.memo[key] = result
         return result
 
@@ -945,17 +1004,18 @@ def main():
             problems.append("has a stage that does not invert")
         notes[chain] = problems
         report(f"traced chain {chain}: {len(flops)} flops from {plain(trace.get('start', '?'))}, "
-               f"{trace['buffers']} buffers and {trace['inversions']} inverters between them")
+               f"{trace['buffers']} buffers, {trace['inversions']} inversions and {trace['gates']} test-mode gates "
+               "between them")
 
     # Record the chain ends
     summary_path = os.path.join(arguments.work, "chains.txt")
     with open(summary_path, "w") as channel:
-        channel.write("chain clock flops buffers inverters first last\n")
+        channel.write("chain clock flops buffers inversions gates first last\n")
         for chain in sorted(chain_clocks):
             stages = traces[chain]["stages"]
             ends = f"{stages[0][0]} {stages[-1][0]}" if stages else "- -"
             channel.write(f"{chain} {chain_clocks[chain]} {len(stages)} {traces[chain]['buffers']} "
-                          f"{traces[chain]['inversions']} {ends}\n")
+                          f"{traces[chain]['inversions']} {traces[chain]['gates']} {ends}\n")
     report(f"wrote {summary_path}")
 
     # Predict each output
