@@ -324,13 +324,21 @@ if {[sta::worst_slack_scene slow max] < $setup_margin * 1e-12} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_iterations -verbose
 }
 
-# Buffer the side loads off a driver on a path that the repair leaves under its margin at SS, where the side
-# loads keep their own margin. The repair's load splitting needs estimated wires and fails on extracted ones
-# (RSZ-0075): on run r21's second round an AOI21x1 in the sector hash drove 13 fF over four loads at 95 ps of
-# slew, and u_ingress.bank_sector[7]_reg stayed 3.9 ps short there, and 4.6 ps at sign-off.
-proc split_side_loads {block master setup_margin endpoints} {
+# Take the side loads off the drivers of the paths that the repair leaves under its margin at SS: drive the
+# path's load from a copy of the driver, or else buffer the side loads, where the worse of the path and the side
+# loads gains at least 1 ps. The repair's own cloning and load splitting need estimated wires and fail on
+# extracted ones (RSZ-0075): on run r21's second round an AOI21x1 in the sector hash drove 13 fF over four
+# loads at 95 ps of slew, and u_ingress.bank_sector[7]_reg stayed 3.9 ps short there, and 4.6 ps at sign-off.
+# Its side loads were three more hash registers, themselves within 10 ps of failing.
+proc worst_slack_through {pins} {
+    set paths [find_timing_paths -through $pins -scenes slow -path_delay max]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+}
+proc relieve_path_loads {block buffer_master setup_margin endpoints} {
     set microns [expr {double([$block getDbUnitsPerMicron])}]
+    set cloned 0
     set split 0
+
     # Take the endpoints first and each path again, since a netlist change frees the paths found before it
     set ends [lmap path [find_timing_paths -scenes slow -path_delay max -group_path_count $endpoints \
         -endpoint_path_count 1 -slack_max $setup_margin] {get_property $path endpoint}]
@@ -342,7 +350,8 @@ proc split_side_loads {block master setup_margin endpoints} {
             set driver [lindex $iterms $index]
             set load [lindex $iterms [expr {$index + 1}]]
             if {$driver eq "NULL" || $load eq "NULL" || ![$driver isOutputSignal]
-                    || [[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] isSequential]} {
+                    || [[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] isSequential]
+                    || [[$driver getInst] isDoNotTouch]} {
                 continue
             }
             set net [$driver getNet]
@@ -359,54 +368,98 @@ proc split_side_loads {block master setup_margin endpoints} {
             if {![llength $side]} {
                 continue
             }
-            set name split_load_[expr {$split + 1}]
             # The database keeps the escapes of bus brackets in instance names, as get_pins wants them
-            set side_pins [lmap iterm $side {
-                get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            }]
-            insert_buffer -buffer_cell $master -load_pins $side_pins \
-                -location [lmap value [[$driver getInst] getLocation] {expr {$value / $microns}}] \
+            set side_pins [lmap iterm $side {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+            set side_before [worst_slack_through $side_pins]
+            set floor [expr {min($slack, $side_before) + 1.0}]
+            set inst [$driver getInst]
+
+            # Keep to loads within 20 um of the driver, since the new net is timed without its wire until the
+            # round's routing is extracted
+            lassign [$inst getLocation] x y
+            set reach 0.0
+            foreach iterm [concat [list $load] $side] {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set reach [expr {max($reach, (abs($load_x - $x) + abs($load_y - $y)) / $microns)}]
+            }
+            if {$reach > 20.0} {
+                continue
+            }
+
+            # Drive the path's load from a copy of the driver beside it
+            set name eco_clone_[expr {$cloned + 1}]
+            set clone [odb::dbInst_create $block [$inst getMaster] $name]
+            $clone setOrient [$inst getOrient]
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && $iterm ne $driver} {
+                    [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            set clone_net [odb::dbNet_create $block ${name}_net]
+            [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+            $load disconnect
+            $load connect $clone_net
+            sta::worst_slack_cmd max
+            set new_slack [lindex [lmap path [find_timing_paths -to $endpoint -scenes slow -path_delay max] {
+                get_property $path slack}] 0]
+            set side_after [worst_slack_through $side_pins]
+            if {min($new_slack, $side_after) >= $floor} {
+                incr cloned
+                puts [format "eco: %s: %s copied for it, %.1f to %.1f ps (side loads %.1f to %.1f ps)" \
+                    [get_full_name $endpoint] [$inst getName] $slack $new_slack $side_before $side_after]
+                set slack $new_slack
+                continue
+            }
+            $load disconnect
+            $load connect $net
+            odb::dbInst_destroy $clone
+            odb::dbNet_destroy $clone_net
+            sta::worst_slack_cmd max
+
+            # Else buffer the side loads. insert_buffer may append a number to the names given, so find the
+            # buffer behind the side loads.
+            set name eco_split_[expr {$split + 1}]
+            insert_buffer -buffer_cell $buffer_master -load_pins $side_pins \
+                -location [list [expr {$x / $microns}] [expr {$y / $microns}]] \
                 -buffer_name $name -net_name ${name}_net
-            # insert_buffer may append a number to the names given: find the buffer behind the side loads
             set buffer NULL
             foreach iterm [[[lindex $side 0] getNet] getITerms] {
                 if {[$iterm isOutputSignal]} {
                     set buffer [$iterm getInst]
                 }
             }
-            if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $master} {
-                error "eco: insert_buffer put no $master ahead of the side loads of [[$driver getInst] getName]"
+            if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $buffer_master} {
+                error "eco: insert_buffer put no $buffer_master ahead of the side loads of [$inst getName]"
             }
-            set name [$buffer getName]
-            # Read each slack before the next search, which frees the paths of the one before
-            set after [find_timing_paths -to $endpoint -scenes slow -path_delay max]
-            set new_slack [expr {[llength $after] ? [get_property [lindex $after 0] slack] : 1e6}]
-            set side_paths [find_timing_paths -through [get_pins $name/Y] -scenes slow -path_delay max]
-            set side_slack [expr {[llength $side_paths] ? [get_property [lindex $side_paths 0] slack] : 1e6}]
-            if {$new_slack < $slack + 1.0 || $side_slack < $setup_margin} {
-                # Take the buffer out again in odb, since remove_buffers with an unmatched name strips every
-                # buffer
-                set buffered_net [[$buffer findITerm Y] getNet]
-                foreach iterm $side {
-                    $iterm disconnect
-                    $iterm connect $net
-                }
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $buffered_net
-                sta::worst_slack_cmd max
+            set new_slack [lindex [lmap path [find_timing_paths -to $endpoint -scenes slow -path_delay max] {
+                get_property $path slack}] 0]
+            set side_after [worst_slack_through [get_pins [$buffer getName]/Y]]
+            if {min($new_slack, $side_after) >= $floor} {
+                incr split
+                puts [format "eco: %s: %d side loads off %s buffered, %.1f to %.1f ps (side loads %.1f to %.1f ps)" \
+                    [get_full_name $endpoint] [llength $side] [$inst getName] $slack $new_slack $side_before \
+                    $side_after]
+                set slack $new_slack
                 continue
             }
-            incr split
-            puts [format "eco: %s: %d side loads off %s buffered by %s, %.1f to %.1f ps (side loads %.1f ps)" \
-                [get_full_name $endpoint] [llength $side] [[$driver getInst] getName] $name $slack $new_slack \
-                $side_slack]
-            set slack $new_slack
+
+            # Take the buffer out again in odb, since remove_buffers with an unmatched name strips every buffer
+            set buffered_net [[$buffer findITerm Y] getNet]
+            foreach iterm $side {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffered_net
+            sta::worst_slack_cmd max
         }
     }
-    puts "eco: $split side loads split on paths under $setup_margin ps at SS"
+    puts "eco: $cloned drivers copied and $split side load groups buffered on paths under $setup_margin ps at SS"
 }
 if {[dict get {asu_slice 0 asu_top 1} $level]} {
-    split_side_loads $block BUFx2_ASAP7_75t_L $setup_margin 50
+    relieve_path_loads $block BUFx2_ASAP7_75t_L $setup_margin 50
 }
 
 # Add the partition's own on-chip variation to the checks into its views for the hold repair.
