@@ -345,8 +345,8 @@ Chains              Contents                        Clock     Flops per chain
 
 Each chain link is taken from a scan flop's inverting output, so a chain
 inverts its data when it holds an odd number of flops (chains 4k and 22).
-``scan_out[15:0]`` carry the partitions' chains only while ``test_mode`` is
-high, and are 0 otherwise.
+Every ``scan_out`` bit carries its chain only while ``test_mode`` is high,
+and is 0 otherwise.
 The lengths are those of runs r13 (partition) and r13c (top).
 
 

@@ -177,7 +177,7 @@ sets of ports.
    * - ``test_mode``
      - in
      - 1
-     - Opens every clock gate and passes the partitions' scan outputs
+     - Opens every clock gate and passes the scan outputs
    * - ``scan_in``, ``scan_out``
      - in, out
      - 24 each
@@ -754,7 +754,8 @@ Chains              Contents                      Clock
 
 In RTL the top's ``scan_out[23:16]`` are tied to 0, and ``scan_in[23:16]``
 and ``scan_en`` are unused at the top. The chains are stitched in the flow.
-The partitions' chains reach ``scan_out[15:0]`` through an AND with
-``test_mode``, so those bits are 0 in functional mode. A partition chain can
-end on a register without reset, which would otherwise leave its bit unknown
-for the first clk edges of reset.
+Every chain reaches its ``scan_out`` bit through an AND with ``test_mode``,
+so all 24 bits are 0 in functional mode. The partitions' gates are in the
+RTL, and the flow adds the top's own beside the chain ends once they are
+stitched. A chain can end on a register without reset, which would
+otherwise leave its bit unknown in functional mode.
