@@ -423,8 +423,12 @@ proc relieve_path_loads {block buffer_master setup_margin endpoints} {
                 continue
             }
 
-            # Drive the path's load from a copy of the driver beside it
-            set name eco_clone_[expr {$cloned + 1}]
+            # Drive the path's load from a copy of the driver beside it, named apart from an earlier round's
+            set copy [expr {$cloned + 1}]
+            while {[$block findInst eco_clone_$copy] ne "NULL"} {
+                incr copy
+            }
+            set name eco_clone_$copy
             set clone [odb::dbInst_create $block [$inst getMaster] $name]
             $clone setOrient [$inst getOrient]
             $clone setLocation $x $y
