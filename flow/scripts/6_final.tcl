@@ -117,6 +117,19 @@ global_connect
 check_placement -verbose -report_file_name $reports/final_check_placement.txt
 step_done "rows filled with flavours $used_flavours, placement clean"
 
+# Rename every internal net that carries a port's name. The netlist writes such a net as the port's own bit,
+# which then has two drivers: run r22's ECO moved scan_out[16] to scan_out[23] onto nets of their own behind
+# the test-mode gates, and the chain ends kept the old names.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        $net rename [regsub -all {[][]} [$bterm getName] _]internal
+        incr renamed
+    }
+}
+step_done "$renamed internal nets with a port's name renamed"
+
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 write_db $output
 write_def $def_file
