@@ -64,34 +64,38 @@ puts "eco: $straps_added M5 straps added over [join $dense_strap_masters {, }]"
 
 global_route -start_incremental
 
-# Gate the top's own scan outputs with test_mode beside their chain ends, as the RTL gates the partitions'.
-# The chains are stitched by location after global placement, and run r22's placement ended chain 19 on
-# u_return.order[6][16]_reg, which nothing writes in reset, so scan_out[19] stayed unknown in functional mode.
-# The port moves to a net of its own, since the chain end's net may also feed logic. A second round finds
-# the gates in place.
+# Gate the top's own scan outputs with test_mode ahead of their port buffers, as the RTL gates the
+# partitions'. The chains are stitched by location after global placement, and run r22's placement ended
+# chain 19 on u_return.order[6][16]_reg, which nothing writes in reset, so scan_out[19] stayed unknown in
+# functional mode. The gate goes between the chain end and the port buffer: run r22 put it after the
+# buffer, and sign-off's port_buffers check failed on the eight ports. A second round finds the gates in
+# place.
 if {$level eq "asu_top"} {
     set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
     set test_net [[$block findBTerm test_mode] getNet]
     set gates_added 0
     for {set chain 16} {$chain <= 23} {incr chain} {
-        set port [$block findBTerm "scan_out\[$chain\]"]
-        set chain_net [$port getNet]
-        set driver [$chain_net getFirstOutput]
-        if {$driver eq "NULL"} {
-            error "eco: scan_out\[$chain\] has no driver"
+        set port_buffer [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+        if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+            error "eco: scan_out\[$chain\] is driven by [$port_buffer getName], not by a port buffer"
         }
-        if {[[$driver getInst] getName] eq "scan_out_gate_$chain"} {
+        set buffer_input [$port_buffer findITerm A]
+        set chain_net [$buffer_input getNet]
+        if {[[[$chain_net getFirstOutput] getInst] getName] eq "scan_out_gate_$chain"} {
             continue
         }
         set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
-        $gate setLocation {*}[[$driver getInst] getLocation]
+        $gate setLocation {*}[$port_buffer getLocation]
         $gate setPlacementStatus PLACED
-        set port_net [odb::dbNet_create $block scan_out_port_$chain]
-        $port disconnect
-        $port connect $port_net
+        set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+        set protected [$port_buffer isDoNotTouch]
+        $port_buffer setDoNotTouch 0
+        $buffer_input disconnect
+        $buffer_input connect $gated_net
+        $port_buffer setDoNotTouch $protected
         [$gate findITerm A] connect $test_net
         [$gate findITerm B] connect $chain_net
-        [$gate findITerm Y] connect $port_net
+        [$gate findITerm Y] connect $gated_net
         foreach {pin supply} {VDD VDD VSS VSS} {
             [$gate findITerm $pin] connect [$block findNet $supply]
         }
