@@ -452,6 +452,51 @@ lines and the figures before and after.
        ``u_ingress.bank_sector[7]_reg``, whose input hold could not take
        the clock delay (open, record ``runs/r21_clock_balance.rst``)
 
+   * - C24
+     - Run r21: setup -4.6 ps at SS at ``u_ingress.bank_sector[7]_reg``.
+       An ``AOI21x1`` in the sector hash drove 13 fF over four loads at
+       95 ps of slew, the repair's cloning and load splitting failed on
+       the extracted wires (RSZ-0075), and the other three loads were hash
+       registers within 10 ps of failing.
+     - After its setup repair the top's ECO drives a failing path's load
+       from a copy of its driver, or else buffers the side loads, where
+       the worse of the path and its side loads gains 1 ps and every load
+       lies within 20 um.
+     - Run r22: the ECO's setup repair left one endpoint under its margin
+       and copied its driver (``u_ingress.hash[0]_reg``, 14.9 to
+       26.0 ps); the ECO ended at +12.3 ps at SS, flat timing reads
+       +2.2 ps, and sign-off's slack check passes (record
+       ``runs/r22_scan_gates_eco.rst``)
+   * - C25
+     - Run r21's flat timing: hold -1.7 ps at FF into
+       ``u_request_buffer.gen_bank[1].u_queue.request_entry_q[2]_reg``
+       from ``u_slice1``, which the view passed at +11.3 ps. The view's
+       clock-to-output arc (253.9 ps) carries none of the partition's
+       own 5% early derate (13 ps), and ``set_timing_derate`` does not
+       reach a view's arcs.
+     - The top's hold repair counts 10 ps more uncertainty at the 1,096
+       registers that partition outputs feed.
+     - Run r22: flat timing passes hold behind every partition output
+       (the worst flat hold miss is -3.0 ps at FF on an L2 input of
+       ``u_slice0``, the class of C22, open)
+   * - C26
+     - Runs r20b and r21: the four-state run read ``scan_out`` bits 1, 5,
+       9 and 13 unknown at the fourth clk edge of reset, since the
+       partition's chain 1 ends on a register without reset. Run r22's
+       placed top also ended its own chain 19 on a register that nothing
+       writes in reset (547 unknown samples before its ECO).
+     - Every chain reaches its port through an AND with ``test_mode``:
+       the RTL gates the partitions' chains, and the top's ECO gates its
+       own eight after stitching. Both chain tracers pass a gate that
+       ``test_mode`` alone opens, and a bad case for the top moves the
+       gate's side input to ``scan_en``, a constant and ``rst_n``.
+     - Run r22: the four-state run passes (no unknown sample in 10,429)
+       once the finish stage renames the chain ends' nets, which had kept
+       the ports' names; its mutant still fails. The scan flush passes
+       all 24 chains and rejects every bad case. Sign-off's
+       ``port_buffers`` item fails on the top's eight gates, which sit
+       between the port buffers and the ports; the ECO now puts them
+       ahead of the buffers, not yet run (open)
 
 Surviving mutants
 =================

@@ -54,7 +54,7 @@ clocks.
 The block has its own clock trees. The table gives the insertion delay from
 each clock pin to the registers behind it, as the late arrival with
 extracted parasitics (5% derate included), averaged over the registers.
-The top's rows come from flat timing of run r21, which reads each
+The top's rows come from flat timing of run r22, which reads each
 partition's netlist and parasitics in place.
 
 .. list-table::
@@ -70,28 +70,28 @@ partition's netlist and parasitics in place.
      - 182.1
      - Partition timing views (run r20a's database, measured in run r21)
    * - Top ``clk`` pin to the top's 6,238 registers
-     - 686.3 (608.3 to 736.2)
-     - 433.0 (374.6 to 475.2)
-     - Flat timing, run r21
+     - 671.0 (587.2 to 721.7)
+     - 424.5 (360.8 to 462.1)
+     - Flat timing, run r22
    * - Top ``hclk`` pin to its 43 registers
-     - 264.5
-     - 179.4
-     - Flat timing, run r21
+     - 265.0
+     - 179.9
+     - Flat timing, run r22
    * - Top ``clk`` pin to the registers of ``u_slice0`` to ``u_slice3``
-     - 672.2, 680.6, 701.2, 688.9
-     - 428.6, 421.7, 434.7, 431.9
-     - Flat timing, run r21
+     - 675.7, 677.9, 671.6, 656.3
+     - 431.1, 419.9, 416.7, 419.0
+     - Flat timing, run r22
 
 A partition's registers are therefore clocked within 15 ps of the top's own
-registers on average at SS and 12 ps at FF. The partition's figure is
+registers on average at SS and 8 ps at FF. The partition's figure is
 measured as its timing views see the clock pin, without a driving cell at
 the pin.
 
 The port budgets count from the register nearest the mean arrival over the
-top's registers, which the hand-off SDC names by ``-reference_pin``. On run
-r21 that register was ``u_request_buffer.remaining[58][0]_reg``, with a
-late arrival of 686.3 ps at SS in sign-off's setup report; its early
-arrival at FF was not read.
+top's registers, which the hand-off SDC names by ``-reference_pin``. In
+flat timing of run r22 that register was
+``u_request_buffer.write_entry_q[7]_reg``; its arrival in sign-off's
+reports was not read.
 Balance your trees so that the block's clock pins are clocked that much
 ahead of your registers at the crossbar, the L2 slices and the fabric.
 
@@ -339,15 +339,17 @@ selects shift and ``test_mode`` opens every clock gate. Hold ``rst_n`` and
 Chains              Contents                        Clock     Flops per chain
 ==================  ==============================  ========  ========================
 4k to 4k+3          partition ``u_slice``\ k        clk       1,649 in 4k, else 1,650
-16 to 22            top logic                       clk       736, 737 in chain 22
-23                  AHB-Lite bridge                 hclk      36
+16 to 22            top logic                       clk       889 in 16 and 19, else 890
+23                  AHB-Lite bridge                 hclk      39
 ==================  ==============================  ========  ========================
 
 Each chain link is taken from a scan flop's inverting output, so a chain
-inverts its data when it holds an odd number of flops (chains 4k and 22).
+inverts its data when it holds an odd number of flops (chains 4k, 16, 19
+and 23).
 Every ``scan_out`` bit carries its chain only while ``test_mode`` is high,
 and is 0 otherwise.
-The lengths are those of runs r13 (partition) and r13c (top).
+The lengths are those of runs r13 (partition) and r22 (top), as the scan
+flush of run r22 traced them.
 
 
 Estimates
@@ -368,12 +370,12 @@ estimates:
 Known limits
 ============
 
-* The partition passes sign-off (runs r20a and r21). The top of run r21
-  misses setup at SS by 4.6 ps at ``u_ingress.bank_sector[7]_reg`` and at
-  one more endpoint, behind the crossbar address inputs. Flat timing also
-  misses hold at FF by 1.7 ps at
-  ``u_request_buffer.gen_bank[1].u_queue.request_entry_q[2]_reg``, behind
-  ``u_slice1``. If you time the block flat, expect these endpoints. The project status table gives the targets against the
+* The partition passes sign-off (runs r20a, r21 and r22). In flat timing
+  the top of run r22 misses hold at FF by 3.0 ps at one endpoint, from
+  ``l2s0_wr_ready`` into ``u_slice0/u_commit.merge_done_valid_reg``, and
+  request-buffer bank 2's SRAM is clocked 24.7 ps ahead of the registers
+  that write it at FF, against 25 ps. If you time the block flat, expect
+  that endpoint. The project status table gives the targets against the
   figures measured so far.
 * One hot line completes one op every λ + 16 cycles, where λ is the L2 read
   latency, and different lines with the same 6-bit lock index serialize in a

@@ -101,6 +101,11 @@ r21    asu_top    9f1d4bb       route (GR)    -5.7     -0.01   +4.3    0        
 r21    asu_top    7f428de       ECO round 1   -47.5    -0.06   -12.7   0         0     --     r21_clock_balance.rst
 r21    asu_top    7f428de       ECO, finish   -3.9     -0.00   -2.1    0         0     9,586  r21_clock_balance.rst
 r21    asu_top    7f428de       sign-off      -4.6     -0.00   +0.3    0         0     9,586  r21_clock_balance.rst
+r22    asu_top    600630e       placement     -104.8   -1.03   --      0         --    8,921  r22_scan_gates_eco.rst
+r22    asu_top    600630e       clock tree    -17.5    -0.10   -52.9   --        --    9,565  r22_scan_gates_eco.rst
+r22    asu_top    600630e       route (GR)    -1.2     -0.00   +4.4    0         0     9,579  r22_scan_gates_eco.rst
+r22    asu_top    600630e       ECO round 1   -28.7    -0.03   -16.9   0         0     --     r22_scan_gates_eco.rst
+r22    asu_top    600630e       ECO, finish   +12.3    0.0     +3.6    0         0     9,693  r22_scan_gates_eco.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and

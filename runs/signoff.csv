@@ -2,18 +2,18 @@ name,figure,value
 asu_slice,bench_commit_loop_cycles,9
 asu_slice,bench_cycles_per_atomic,2
 asu_slice,bench_stride_cycles_per_atomic,2
-asu_slice,cell_area_um2,5457.54
+asu_slice,cell_area_um2,5480.53
 asu_slice,core_area_um2,13455.8
 asu_slice,die_area_um2,14057
 asu_slice,excepted_endpoints,0
 asu_slice,exceptions,4
-asu_slice,hold_slack_ns,0.004003
+asu_slice,hold_slack_ns,0.004807
 asu_slice,period_ns,1.111
-asu_slice,power_mw,32.0828
-asu_slice,setup_slack_ns,0.019974
+asu_slice,power_mw,32.125
+asu_slice,setup_slack_ns,0.008652
 asu_slice,synth_cells,26665
 asu_slice,timed_endpoints,28950
-asu_slice,wire_length_um,227231
+asu_slice,wire_length_um,228892
 asu_top,bench_commit_loop_cycles,9
 asu_top,bench_cycles_per_atomic,2
 asu_top,bench_stride_cycles_per_atomic,2
