@@ -106,6 +106,8 @@ r22    asu_top    600630e       clock tree    -17.5    -0.10   -52.9   --       
 r22    asu_top    600630e       route (GR)    -1.2     -0.00   +4.4    0         0     9,579  r22_scan_gates_eco.rst
 r22    asu_top    600630e       ECO round 1   -28.7    -0.03   -16.9   0         0     --     r22_scan_gates_eco.rst
 r22    asu_top    600630e       ECO, finish   +12.3    0.0     +3.6    0         0     9,693  r22_scan_gates_eco.rst
+r22    asu_slice  64693dd       sign-off      +8.7     0.0     +4.8    0         0     5,481  r22_scan_gates_eco.rst
+r22    asu_top    600630e       sign-off      +10.4    0.0     +1.8    0         0     9,693  r22_scan_gates_eco.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and
@@ -199,3 +201,11 @@ Trial r19t1 synthesizes and places the top with a write stage beside each
 request-buffer bank, on the unmerged branch ``bank-write-stage`` (RTL and
 flow of commit eb3c941, partition views of run r13); its overflow is the
 placement stage's congestion estimate.
+
+Run r22 rebuilds the top from synthesis in a separate checkout with the
+RTL of commit 600630e and the flow of commit 0e03af8 for the stages up to
+the ECO; its finish stage ran again with the net renaming of commit
+ff949e3, and the partition is run r20a's. Its placement overflow is the
+placement stage's congestion estimate. The sign-off row is
+``top_r22_release``; the ECO fix of commit 5e4a9c6 came after the run and
+has not been run.

@@ -99,8 +99,18 @@ writes as the port's own bit, so the bit had two drivers in the netlist
 such nets, and with that the four-state run passes with no unknown sample
 in 10,429, and its mutant still fails (2,468 unknown samples).
 
-Sign-off of the top (``top_r22`` with ``--record``, ``top_r22_release``
-with ``--release``): SIGNOFF_TOP. The electrical check fails
+Sign-off of the top (``top_r22_release``, with ``--release``) gives
+SIGNOFF FAIL: 26 checks pass, slack among them (setup +10.4 ps at SS,
+hold +1.8 ps at FF), and ir, electrical, levels and record fail.
+Static IR drop is 2.64% on VDD and 3.17% on VSS against 2.5% (r21 2.41%
+and 2.28%), worst at the west pin edge of request-buffer bank 2's SRAM
+(551, 115 um). Levels fails because the partition's GDS was written again
+when the finish stage reran, after the partition's own sign-off in that
+checkout. Record fails on power, 85.5 mW against 213.9 mW recorded from
+r21, which was not explained. The ``--record`` run (``top_r22``) was
+ended by the machine's memory limit while it ran beside the release run,
+the own checks and the partition's record run, and was not repeated.
+The electrical check fails
 ``port_buffers`` on ``scan_out[16]`` to ``scan_out[23]``: the ECO put each
 gate between the port buffer and the port. The ECO script now puts the
 gate ahead of the port buffer (tried on r21's final database in a session

@@ -7,63 +7,70 @@ slice that owns it, and returns the old values once every sector has been writte
 as a top level, `asu_top`, with four copies of one hardened partition, `asu_slice`, and 18 SRAM macros, on the
 yield-approved cell list that a script derives from the installed Liberty.
 
-![asu_top placed (run r20b, whose placement run r21 keeps), cell density with the four partitions along the south edge and each bank's write registers beside it](runs/asu_top_place.png)
+![asu_top placed (run r22), cell density with the four partitions along the south edge and each bank's write registers beside it](runs/asu_top_place.png)
 
 ![asu_slice, routed and signed off (run r20a)](runs/asu_slice_final.png)
 
-![asu_top routed (run r21)](runs/asu_top_final.png)
+![asu_top routed (run r22)](runs/asu_top_final.png)
 
-![asu_top static IR drop at sign-off (run r19a)](runs/asu_top_ir_r19a.png)
+![asu_top static IR drop at sign-off (run r22), worst beside the pin edge of request-buffer bank 2](runs/asu_top_ir_r22.png)
 
-**Status: the partition passes sign-off; the top's sign-off is OPEN on setup (-4.6 ps at two endpoints), and every other check passes.** RTL freeze is declared
-at commit 00ebd08. Two changes to the top followed it (the design plan, RTL freeze): the ingress registers the sector
-hash, and each request-buffer bank writes one cycle later from registers beside the bank. The partition's sources are
+**Status: the partition passes sign-off. The top's sign-off (run r22) passes setup and hold and fails two checks,
+the electrical `port_buffers` item and static IR drop, and two own checks of the top miss by 3.0 ps and 0.3 ps.**
+RTL freeze is declared at commit 00ebd08. Three changes to the top followed it (the design plan, RTL freeze): the
+ingress registers the sector hash, each request-buffer bank writes one cycle later from registers beside the bank,
+and the partitions' scan outputs pass an AND with `test_mode` (commit 600630e). The partition's sources are
 unchanged.
 
-Run r21 (record `runs/r21_clock_balance.rst`) rebuilt the top from its clock tree on the partition of run r20a, with
-the partition's insertion taken as its timing views carry it and the clock balanced again on the extracted wires in
-the top's ECO. The partition's `signoff run signoff/asu_slice.toml` with the current bench gives **SIGNOFF PASS**
-(`slice_r21b`: setup +8.7 ps at SS, hold +4.8 ps at FF, static IR drop 0.367%, all 30 drawn mutants but one
-equivalent and one set aside caught). The top's `signoff run signoff/asu_top.toml --record` (`top_r21`) passes 26
-checks, clock port skew (46.7 ps at SS against 55.6 ps) and clock slew (44.6 ps at TT against 60 ps) among them,
-with hold +0.3 ps at FF and static IR drop 2.41%. Setup at SS misses by 4.6 ps at `u_ingress.bank_sector[7]_reg`
-and one more endpoint, behind the sector hash and the 720 ps crossbar input budget. That run failed clocks, levels
-and record only on pending rows that nothing failed under any more, and these rows are removed. Run again with the
-corrected list (`top_r21b`), the top's sign-off gives **SIGNOFF OPEN**: 29 checks pass and only setup is open. Of the project's own checks, flat timing fails on the
-same setup paths and on hold by 1.7 ps at FF at one endpoint behind `u_slice1`, and the four-state run finds four
-partition scan outputs unknown at the fourth clk edge of reset, because the partition of run r20a ends chain 1 on a
-register without reset. The scan flush, both cell reports, both layout reports and the power-source check pass. The
-build ran in a separate checkout as `make slice-views top-views` followed by the sign-off and own-check commands, not
-as one uninterrupted `make signoff`, so release 1.0 is not made.
+Run r22 (record `runs/r22_scan_gates_eco.rst`) rebuilt the top from synthesis on the partition of run r20a, with
+every scan output gated by `test_mode`, the ECO taking side loads off the drivers of its last failing paths, and
+its hold repair counting the views' missing variation behind partition outputs. The partition's `signoff run
+signoff/asu_slice.toml --record` (`slice_r22`) gives **SIGNOFF PASS** (setup +8.7 ps at SS, hold +4.8 ps at FF), as
+does its `--release` run (`slice_r22_release`). The top's `signoff run signoff/asu_top.toml --release`
+(`top_r22_release`) passes slack (setup +10.4 ps at SS, hold +1.8 ps at FF), clocks, equivalence, the bench on RTL
+and netlist, coverage, mutants, LVS, routing and the rest, and fails two checks. The electrical check's
+`port_buffers` item fails because the ECO put the eight gates of the top's own chains between the port buffers and
+the ports; the ECO script now puts them ahead of the port buffers (commit 5e4a9c6), which needs the top's ECO to run
+again, and that has not been run. Static IR drop is 2.64% on VDD and 3.17% on VSS against 2.5%, worst beside the pin
+edge of request-buffer bank 2. DRC passes on the deck's 396 windows. The run's verdict is SIGNOFF FAIL, since
+levels also fails (the partition's GDS was written again when its finish stage reran for the net renaming, after
+the partition's own sign-off in that checkout) and record fails on power (85.5 mW against the 213.9 mW recorded from
+run r21, not yet explained). The top's `--record` run was ended by the machine's memory limit and not repeated, so
+the top's rows of `runs/signoff.csv` are still run r21's. Of the project's own checks, the four-state run now passes (no unknown
+sample), as do the scan flush, both cell reports, the partition's layout report and the power-source check. Flat
+timing misses hold at FF by 3.0 ps at one L2 input of `u_slice0`, and the top's layout report misses the SRAM clock
+lead of request-buffer bank 2 at FF (24.7 ps against 25 ps). The build ran in a separate checkout as `make
+top-views` followed by the sign-off and own-check commands, not as one uninterrupted `make signoff`, so release 1.0
+is not made.
 
 The bench starts every flop at a random value. It now also sweeps FADD cancellation with the leading one at every
 place in every lane, which catches the partition's mutant 4. Of its other five survivors, each is equivalent or
 changes only what the interface leaves free (design review, Surviving mutants).
 
-The last top that passed sign-off, run r19a, missed the SRAM clock lead of banks 0 and 3. The table below gives
-each target against its measured figure and the run that gave it; `runs/README.rst` has the table of runs.
+The table below gives each target against its measured figure and the run that gave it; `runs/README.rst` has the
+table of runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +8.7 ps (sign-off); top: -4.6 ps at 2 endpoints (sign-off, missed, open; r20b -14.9 ps); flat timing -4.6 ps at the same 2 endpoints (missed) | r20a, r21 |
-| Hold at FF | 0 ps | partition +4.8 ps (sign-off); top +0.3 ps (sign-off); flat timing -1.7 ps at 1 endpoint (missed; r20b -4.7 ps) | r20a, r21 |
-| SRAM clock lead (R19) | 25 ps | partition 28.4 ps or more at FF; top 28.6 ps or more at FF (own layout reports; r19a missed banks 0 and 3 by up to 79.7 ps) | r20a, r21 |
-| Clock skew at partition port registers | 55.6 ps | partition: sign-off clocks PASS; top port registers 46.7 ps at SS and clock slew 44.6 ps at TT against 60 ps (sign-off clocks PASS; r20b 65.2 and 85.1 ps) | r20a, r21 |
+| Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +8.7 ps (sign-off); top: +10.4 ps (sign-off; r21 -4.6 ps); flat timing +2.2 ps | r20a, r22 |
+| Hold at FF | 0 ps | partition +4.8 ps (sign-off); top +1.8 ps (sign-off); flat timing -3.0 ps at 1 endpoint (missed; r21 -1.7 ps) | r20a, r22 |
+| SRAM clock lead (R19) | 25 ps | partition 28.4 ps or more at FF; top 24.7 ps at FF at request-buffer bank 2 (missed), 32.2 ps or more at the others (own layout reports) | r20a, r22 |
+| Clock skew at partition port registers | 55.6 ps | partition: sign-off clocks PASS; top: sign-off clocks PASS (16 of 16 items; the ECO's own measure read 37.7 ps at SS) | r20a, r22 |
 | Setup / hold uncertainty | 30 / 8 ps | in both SDCs, checked by sign-off (sdc PASS) | r05, r07 |
 | Crossbar budgets | 720 ps in and out | in the SDC, `--early` sdc PASS | r05 |
 | L2 budgets | 390 ps in and out (420 inside the partition) | in the SDCs, sign-off sdc PASS on the partition; the partition's L2 inputs also allow 15 ps each way for clock alignment (-max 435 ps, -min -15 ps) since run r20 | r05, r07 |
 | AHB-Lite budgets | 50% of 3.333 ns | in the SDC, `--early` sdc PASS | r05 |
 | Sustained rate (`cycles_per_atomic`) | 2.0 | 2.000 | r04 |
 | Commit loop (`commit_loop_cycles`) | 10 | 9 | r04 |
-| Banned cells | 0 at each level | 0 at both levels (own cell report on the final databases) | r20a, r21 |
-| SLVT share | 25% at each level | partition 2.32%, top 4.18% of instances (4.11% of cell area) | r20a, r21 |
+| Banned cells | 0 at each level | 0 at both levels (own cell report on the final databases) | r20a, r22 |
+| SLVT share | 25% at each level | partition 2.32%, top 3.79% of instances (3.31% of cell area) | r20a, r22 |
 | Partition starting utilization | 54% | 53.2% at the floorplan | r07 |
 | Channels between partitions | 12 um at most | 10.37 um | r03 |
 | Static IR drop, partition | 0.5% | 0.367% (sign-off; 0.544% before the ECO's straps in r11b) | r20a |
-| Static IR drop, top | 2.5% | 2.41% VDD and 2.28% VSS (sign-off; r19a 1.97% and 2.05%; r13c 3.37% and 3.59% with the old grid) | r21 |
-| Coverage | 90% of lines and branches | sign-off coverage PASS at both levels, partition 100% of lines and 100% of branches | r21 |
+| Static IR drop, top | 2.5% | 2.64% VDD and 3.17% VSS (sign-off, missed; r21 2.41% and 2.28%) | r22 |
+| Coverage | 90% of lines and branches | sign-off coverage PASS at both levels, partition 100% of lines and 100% of branches | r22 |
 | Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,446 final | r20a |
-| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final; r21 (r20b from the tree): 58,762 final | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b, r21 |
+| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final; r21 (r20b from the tree): 58,762 final; r22: 28,710 at synthesis, 50,360 placed, 58,153 after the tree, 59,777 final | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b, r21, r22 |
 | Top global route overflow (R8) | none | 0 tracks (3,986 before the fixes of r12) | r12, r13 |
 
 ## What you need
@@ -105,11 +112,10 @@ final databases `tests/scan/run.sh` (a pattern flushed through every chain of bo
 instances and SLVT share), `flow/scripts/layout_report.tcl` (utilization, channels, skew, insertion delay, SRAM
 clock leads) `flow/scripts/flat_timing.tcl` (flat timing across the hierarchy in sta) and `flow/scripts/power_sources.sh check`
 (the committed bump feed points of the top, `signoff/asu_top.power.toml`, against its grid). `make own-checks` runs
-them. On the final databases of run r19a the scan flush, the four-state run, both cell reports, the
-partition's layout report and the power-sources check pass; the top's layout report fails the SRAM clock lead of
-request-buffer banks 0 and 3, and flat timing fails with setup -1.8 ps at SS and hold -0.4 ps at FF. Both stand open
-in `signoff/pending`. On r19a these checks were run by the commands of `make own-checks` directly, because `make`
-would first have rebuilt the partition from its ECO, whose database had been lost in the build folder.
+them. On the final databases of run r22 the scan flush, the four-state run, both cell reports, the partition's
+layout report and the power-source check pass. The top's layout report fails the SRAM clock lead of request-buffer
+bank 2 (24.7 ps at FF against 25 ps), and flat timing fails with hold -3.0 ps at FF at one endpoint (setup +2.2 ps
+at SS). Both stand open in `signoff/pending`. On r22 these checks ran as `make own-checks` in the build's checkout.
 
 ## Documents
 
