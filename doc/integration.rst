@@ -43,7 +43,8 @@ Clocks
    * - ``hclk``
      - 3.333 ns, 10 ns in shift
      - 300 MHz, asynchronous to ``clk``. It must run for the core-in-reset
-       flag to clear after ``rst_n``.
+       flag to clear after ``rst_n``. It may stop between AHB-Lite
+       accesses.
 
 Both clocks are timed with 30 ps of setup and 8 ps of hold uncertainty,
 5% on-chip variation on cells and nets, and 10% on the SRAMs. Every crossing
@@ -217,7 +218,9 @@ Each L2 slice k connects to ``l2sK_*``. It must:
 * drive ``wr_ready``, ``rd_req_ready``, ``rd_data_valid`` and read data
   from flops, because the unit uses them in the same cycle,
 * meet the L2 budget of Ports and budgets in both directions,
-* drop every read it owes when ``rst_n`` falls.
+* drop every read it owes when ``rst_n`` falls,
+* let no other client write a sector between the unit's read of it and its
+  write.
 
 The L2 pins of slice k lie on the south edge directly below partition k.
 
@@ -377,8 +380,8 @@ Known limits
   that write it at FF, against 25 ps. If you time the block flat, expect
   that endpoint. The project status table gives the targets against the
   figures measured so far.
-* One hot line completes one op every λ + 16 cycles, where λ is the L2 read
-  latency, and different lines with the same 6-bit lock index serialize in a
+* One hot line completes one op every max(λ, 6) + 16 cycles, where λ is the
+  L2 read latency, and different lines with the same 6-bit lock index serialize in a
   slice.
 * FADD keeps no exception flags, and every NaN result is 0x7FC00000.
 * Credit violations are not reported on the links (see Crossbar

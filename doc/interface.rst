@@ -433,8 +433,9 @@ The unit meets these rules:
 * ``wr_ready`` and ``rd_req_ready`` are used in the same cycle, with no
   input register.
 * ``rd_data_valid`` and ``rd_data_data`` are captured at the transfer.
-* ``rd_data_ready`` is high only when the operand for the oldest outstanding
-  read has arrived in the slice. It can fall without a transfer.
+* ``rd_data_ready`` is high only when the operand for the oldest read that
+  the slice has requested, whether or not the L2 has accepted it, has
+  arrived in the slice. It can fall without a transfer.
 
 The L2 slice must meet these rules:
 
@@ -558,13 +559,14 @@ The testbench measures two figures at the top ports.
        legal opcodes, an L2 with fixed latency that is always ready, and a
        crossbar that sends on every credit and returns a credit for every
        return. The cycle of the last return, less the cycle of the first
-       return, divided by N-1.
+       return, divided by N-1, with N = 1000 ops from any first line, to
+       one decimal place.
      - 2.0 at L = 4, at most 2.0
 
 At L = 2 the unit accepts one atomic every 4 cycles.
 
 The bench measures ``cycles_per_atomic`` with an L2 read latency of 8
-cycles. Workload runs outside the test list (run r20) read 2.000 for fixed
+cycles. Workload runs outside the test list (run r20) read 2.0 for fixed
 latencies of 1 to 28 cycles, 2.125 at 32 and 2.626 at 40, so the rate of
 2.0 is not promised for an L2 slower than 28 cycles.
 
@@ -621,6 +623,8 @@ handled as a single transfer.
 The ops in the op table are the requests accepted and not yet returned (0 to
 128). The return credits held include those reserved by commits. A STATUS
 read is a snapshot taken in the clk domain while the read is in progress.
+STATUS counts request credits and returns in the cycle of their pulse, and
+requests and return credits two clk cycles after they arrive.
 
 The three counters are 16 bits wide in bits 15 to 0, saturate at 0xFFFF
 and read 0 in bits 31 to 16. Any write clears a counter, whatever the write

@@ -155,6 +155,9 @@ its end of the narrow ports but not the two 256-bit buses.
      - in, out
      - ``rst_n`` is synchronous and registered once more inside
 
+The slice takes a commit, a ``merge_send`` or operand data from the cycle
+after its cause.
+
 If ``merge_send`` is high in cycle t, the slice registers it at the end of
 t, loads the FIFO head into the ``merge_old_data`` flops at the end of
 t + 1, and the top captures that sector in its return flops at the end of
@@ -256,11 +259,13 @@ Stage    Cycle      Level     Step
 1        r + 1      top       top input register
 2        r + 2      top       ready set of the op updated
 3        r + 3      top       commit pick, op-table read address
-4        r + 4      top       op-table data into the commit register
+4        r + 4      top       op-table data into the commit register,
+                              ``merge_commit_valid`` high
 5        r + 5      slice     slice commit register
 6        r + 6      slice     new-data and old-data macro read
 7        r + 7      slice     L2 write register
-8        r + 8      slice     write accepted, busy bit cleared
+8        r + 8      slice     ``l2_wr_valid`` high, write accepted, busy bit
+                              cleared
 9        r + 9      slice     next sector of that index acquires
 =======  =========  ========  ============================================
 
@@ -272,8 +277,8 @@ take priority over split reads, so a backlogged splitter cannot push stage 4
 back.
 
 For an L2 read latency of λ cycles (read request transfer to read data
-transfer), back-to-back ops on one line complete one per 1 + λ + E + 9
-cycles, which is λ + 16 at L = 4.
+transfer), back-to-back ops on one line complete one per 1 + max(λ, 6) +
+E + 9 cycles, which is max(λ, 6) + 16 at L = 4.
 
 
 Throughput
