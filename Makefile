@@ -269,6 +269,9 @@ FINAL_DBS := $(BUILD)/asu_slice/6_final.odb $(BUILD)/asu_top/6_final.odb
 scan-check: $(FINAL_DBS)
 	SCAN_WORK=$(BUILD)/scan tests/scan/run.sh
 
+reset-fanout-check: $(FINAL_DBS)
+	BUILD_DIR=$(BUILD) tests/reset_fanout/run.sh
+
 fourstate-check: $(FINAL_DBS)
 	FOURSTATE_DIR=$(BUILD)/fourstate TOP_NETLIST=$(BUILD)/asu_top/6_final.v \
 	  SLICE_NETLIST=$(BUILD)/asu_slice/6_final.v tests/fourstate/run.sh
@@ -308,9 +311,9 @@ flat-timing: $(FINAL_DBS)
 	done; \
 	if [ -n "$$failed" ]; then echo "flat timing failed at:$$failed" >&2; exit 1; fi
 
-OWN_CHECKS := scan-check fourstate-check slice-cell-report top-cell-report slice-layout-report top-layout-report \
+OWN_CHECKS := scan-check fourstate-check reset-fanout-check slice-cell-report top-cell-report slice-layout-report top-layout-report \
   flat-timing power-sources-check
-.PHONY: scan-check fourstate-check flat-timing own-checks
+.PHONY: scan-check fourstate-check reset-fanout-check flat-timing own-checks
 
 # Run every own check, and fail at the end if any failed
 own-checks: $(FINAL_DBS)

@@ -707,7 +707,11 @@ The core-in-reset flag lives in the hclk domain. ``rst_n`` sets it
 asynchronously, and it clears through a two-edge synchronizer on hclk
 once the top logic has left reset, within 8 hclk cycles of the release of
 ``rst_n``. The slices have left reset well before the flag can clear. You
-can poll any clk-domain register until it answers OKAY.
+can poll any clk-domain register until it answers OKAY. The bridge takes
+the flag through a two-flop synchronizer of its own, so that all its state
+flops see it change at the same hclk edge. Counting the first hclk rising
+edge after ``rst_n`` falls as edge 1, the bridge acts on the flag from edge
+3, or from edge 4 when the synchronizer's first flop resolves late.
 
 No port accepts a transfer while the logic behind it is in reset. In
 particular, ``l2sK_rd_data_ready`` and every valid output are low, a request
@@ -725,10 +729,16 @@ abandoned, and the held word is never seen half updated.
    * - Event during a clk-domain access
      - Outcome
    * - ``rst_n`` falls before the address phase
-     - ERROR without a handshake.
+     - ERROR. An address phase from the edge at which the bridge acts on
+       the flag gets it without a handshake. An earlier one can start a
+       handshake, which the clk side never acknowledges, and gets ERROR at
+       that edge.
    * - ``rst_n`` falls during the wait states
-     - ERROR. A write may or may not have reached its register, which the
-       reset then clears.
+     - ERROR at the edge at which the bridge acts on the flag. An access
+       that the clk side acknowledged before its reset can end OKAY up to
+       that edge instead. A write may or may not have reached its register,
+       which the reset then clears. A read that ends OKAY returns the value
+       from before the reset.
    * - ``hresetn`` during the wait states
      - The AHB-Lite transfer ends with the reset. In the clk domain a write
        takes effect completely or not at all, and a read has no effect.

@@ -49,6 +49,15 @@ module asu_top_ahb (
   logic        access_write;
   logic        start;
   logic        unused_inputs;
+  logic        core_in_reset_seen;
+
+  // Take the core-in-reset flag through two hclk flops. It sets asynchronously with rst_n, and the state
+  // flops must all see it change at one edge, or they can split into a state that never ends the transfer.
+  asu_sync u_core_in_reset_sync (
+    .clk     (hclk),
+    .data_in (core_in_reset),
+    .data_out(core_in_reset_seen)
+  );
 
   asu_sync u_acknowledge_sync (
     .clk     (hclk),
@@ -66,10 +75,10 @@ module asu_top_ahb (
   assign index_in_map = (index != 3'd3) && (index != 3'd7);
   assign read_only = (index == 3'd0) || (index == 3'd2);
   assign id_read = (index == 3'd0) && !hwrite;
-  assign access_error = !word_access || !index_in_map || (hwrite && read_only) || (!id_read && core_in_reset);
+  assign access_error = !word_access || !index_in_map || (hwrite && read_only) || (!id_read && core_in_reset_seen);
 
   // Start a handshake once the previous one has fully closed
-  assign start = (state == STATE_WAIT_START) && !core_in_reset && !request && !acknowledge_seen;
+  assign start = (state == STATE_WAIT_START) && !core_in_reset_seen && !request && !acknowledge_seen;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -86,7 +95,7 @@ module asu_top_ahb (
           hreadyout <= 1'b1;
         end
         STATE_WAIT_START: begin
-          if (core_in_reset) begin
+          if (core_in_reset_seen) begin
             state <= STATE_ERROR_FIRST;
             hresp <= 1'b1;
           end else if (start) begin
@@ -94,7 +103,7 @@ module asu_top_ahb (
           end
         end
         STATE_WAIT_ACK: begin
-          if (core_in_reset) begin
+          if (core_in_reset_seen) begin
             state <= STATE_ERROR_FIRST;
             hresp <= 1'b1;
           end else if (acknowledge_seen) begin
@@ -129,7 +138,7 @@ module asu_top_ahb (
 
   // The request follows the clk side rather than hresetn, so a bridge reset lets a started transfer complete.
   always_ff @(posedge hclk) begin
-    if (core_in_reset) begin
+    if (core_in_reset_seen) begin
       request <= 1'b0;
     end else if (start) begin
       request <= 1'b1;

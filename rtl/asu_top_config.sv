@@ -70,9 +70,10 @@ module asu_top_config (
     endcase
   end
 
-  // Response data is held for the bridge and has no reset, so no reset can tear it.
+  // Response data is held for the bridge and has no reset, so no reset can tear it. It also stays still
+  // during reset, since the bridge can still take it for an acknowledge that it sees before the flag.
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (access && rst_n) begin
       response_data <= read_value;
     end
   end

@@ -160,8 +160,13 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Asynchronous reset
 
-# rst_n asserts the reset synchronizers of both clocks at any time, so its paths are bounded to one clk period
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n clears the reset synchronizers of both clocks at any time, so its paths into them are bounded to one
+# clk period. The bounds name the synchronizer flops alone, so that a path from rst_n into any other flop is
+# left to the timer and to the crossing check. What the synchronizers' own clears reach is not timed, since
+# the timer follows no clear arc; the project's reset fan-out check holds it to the flops that may take it.
+set reset_synchronizers [get_cells {u_reset.u_clk_sync.first_stage_reg u_reset.u_clk_sync.rst_n_out_reg \
+    u_reset.u_hclk_sync.first_stage_reg u_reset.u_hclk_sync.rst_n_out_reg}]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n] -to $reset_synchronizers
 
-# Drop hold from rst_n, because its assertion has no fixed edge and each synchronizer releases on its own clock
-set_false_path -hold -from [get_ports rst_n]
+# Drop hold from rst_n into them, because its assertion has no fixed edge and each releases on its own clock
+set_false_path -hold -from [get_ports rst_n] -to $reset_synchronizers

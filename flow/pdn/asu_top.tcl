@@ -76,6 +76,29 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 1.0 -pitch $m8_pit
     -offset [expr {$m8_first - $core_bottom}] -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch \
     -offset [expr {$m9_first - $core_left}] -starts_with POWER
+
+# Add M5 pairs beside each request-buffer bank's pin edge, where the bank's write registers sit. Their rails
+# end at the bank, so the core straps feed them from one side only: run r22 dropped 3.17% of VSS beside
+# bank 2's pins, and 2.64% of VDD at the last cell of a row there. A pair goes at the east end of the band and
+# one in its middle, unless a core pair already lies within 1 um.
+set bank_pairs 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256" || ![string match u_request_buffer* [$inst getName]]} {
+        continue
+    }
+    set pin_edge [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    foreach x [list [expr {$pin_edge - 2.4}] [expr {$pin_edge - 7.0}]] {
+        set core_offset [expr {fmod($x - $core_left - 0.3, 10.8)}]
+        if {$core_offset < 1.0 || $core_offset > 10.8 - 1.0 - 0.192} {
+            continue
+        }
+        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 \
+            -offset [expr {$x - $core_left}] -number_of_straps 1
+        incr bank_pairs
+    }
+}
+puts "pdn: $bank_pairs M5 pairs beside the request-buffer banks' pin edges"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

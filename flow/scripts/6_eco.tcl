@@ -300,6 +300,12 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
     # missed by 82.7 ps, with 128 ps of hold at FF on its inputs and 618 ps of setup on its outputs.
     set hold_floor 25.0
     set output_floor 50.0
+    # Keep each memory's clock lead over its writers 3 ps above the 25 ps target at both corners, for the
+    # ECO's own rerouting: run r22 trimmed request-buffer bank 2 for setup down to a lead of 24.7 ps at FF.
+    set lead_floor 28.0
+    proc lowest_lead {macro} {
+        return [expr {min([macro_clock_lead $macro slow], [macro_clock_lead $macro fast])}]
+    }
     # Return the worst setup at SS into a memory's inputs, the worst hold into them at either corner, and the
     # worst setup at SS through its outputs, in ps
     proc memory_slacks {inputs outputs} {
@@ -330,15 +336,16 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
         while {$setup < $setup_margin && [llength $trims] < 8} {
             set trim [add_clock_trim $block $master $pin_buffer $name]
             lassign [memory_slacks $inputs $outputs] next_setup next_hold next_output
-            if {$next_hold < $hold_floor || $next_output < $output_floor || $next_setup <= $setup} {
+            if {$next_hold < $hold_floor || $next_output < $output_floor || $next_setup <= $setup
+                || [lowest_lead $macro] < $lead_floor} {
                 remove_clock_trim $block $trim $pin_buffer
                 break
             }
             lappend trims $trim
             lassign [list $next_setup $next_hold $next_output] setup hold output_setup
         }
-        puts [format "eco: %s delayed by %d %s; inputs setup %.1f ps at SS and hold %.1f ps, outputs setup %.1f ps" \
-            $name [llength $trims] $delay_master $setup $hold $output_setup]
+        puts [format "eco: %s delayed by %d %s; inputs setup %.1f ps at SS and hold %.1f ps, outputs setup %.1f ps,\
+            lead %.1f ps" $name [llength $trims] $delay_master $setup $hold $output_setup [lowest_lead $macro]]
     }
 }
 
@@ -535,6 +542,66 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
     puts "eco: hold repair counts 10 ps of variation at [llength $fed_clocks] register clock pins behind partition outputs"
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+
+# Put up to two buffers ahead of each endpoint that the hold repair leaves under its margin at FF (RSZ-0064),
+# kept only while they gain hold and its setup at SS stays above the setup margin. Run r22's repair ended at
+# -3.0 ps on u_slice0/l2_wr_ready, an L2 input that flat timing then read at -3.0 ps as well.
+proc endpoint_slack {endpoint scene side} {
+    return [lindex [lmap path [find_timing_paths -to $endpoint -scenes $scene -path_delay $side] {
+        get_property $path slack}] 0]
+}
+if {[dict get {asu_slice 0 asu_top 1} $level]} {
+    set hold_buffer BUFx2_ASAP7_75t_R
+    set hold_buffers 0
+    set hold_ends [lmap path [find_timing_paths -scenes fast -path_delay min -group_path_count 50 \
+        -endpoint_path_count 1 -slack_max $hold_margin] {get_property $path endpoint}]
+    foreach endpoint $hold_ends {
+        set load [sta::sta_to_db_pin $endpoint]
+        if {$load eq "NULL"} {
+            continue
+        }
+        set hold [endpoint_slack $endpoint fast min]
+        set before $hold
+        for {set added 0} {$added < 2 && $hold < $hold_margin} {incr added} {
+            set net [$load getNet]
+            lassign [$load getAvgXY] found x y
+            if {!$found} {
+                lassign [[$load getInst] getLocation] x y
+            }
+            set index [expr {$hold_buffers + 1}]
+            while {[$block findInst eco_hold_$index] ne "NULL"} {
+                incr index
+            }
+            set name eco_hold_$index
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_buffer] $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set buffer_net [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffer_net
+            $load disconnect
+            $load connect $buffer_net
+            global_connect
+            sta::worst_slack_cmd max
+            set new_hold [endpoint_slack $endpoint fast min]
+            set new_setup [endpoint_slack $endpoint slow max]
+            if {$new_hold > $hold && $new_setup >= $setup_margin} {
+                set hold $new_hold
+                incr hold_buffers
+                continue
+            }
+            $load disconnect
+            $load connect $net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+            sta::worst_slack_cmd max
+            break
+        }
+        puts [format "eco: %s hold %.1f to %.1f ps at FF with %d %s" [get_full_name $endpoint] $before $hold \
+            $added $hold_buffer]
+    }
+    puts "eco: $hold_buffers hold buffers ahead of endpoints that the hold repair left under $hold_margin ps"
+}
 
 # Legalize with the untouched cells locked, so that only new, resized and moved cells move
 set locked {}
