@@ -497,6 +497,31 @@ lines and the figures before and after.
        ``port_buffers`` item fails on the top's eight gates, which sit
        between the port buffers and the ports; the ECO now puts them
        ahead of the buffers, not yet run (open)
+   * - C27
+     - The core-in-reset flag sets asynchronously with ``rst_n``, through
+       the clear of the hclk reset synchronizer's last flop, and reached
+       the bridge's ``state``, ``hreadyout``, ``hresp``, ``hrdata`` and
+       ``request`` flops with no hclk flop between. Flops of one state
+       register could take it on different sides of one edge: in
+       ``STATE_WAIT_START`` a split gives state 3'd0 with ``hreadyout``
+       low, which never ends the transfer. No timing or crossing check
+       saw the path, since the ``rst_n`` exceptions covered every path
+       from the port, the timer follows no clear arc, and the crossing
+       search does not follow a clear to its register's output.
+     - The bridge reads the flag through a two-flop hclk synchronizer
+       and acts on it from the third hclk edge after ``rst_n`` falls.
+       The clk side keeps the response word still during reset. The
+       ``rst_n`` exceptions name the four reset synchronizer flops. The
+       other registers that sample an asynchronous assertion are the
+       three clk reset stages, which all reach reset one edge later and
+       hold it while ``rst_n`` is low. ``hresetn`` is asserted at hclk
+       edges by the interface's rule.
+     - ``tests/bridge_reset`` (each bridge register taken from the flag's
+       old or new value at every edge of an access) passes and fails on
+       the old bridge. The reset fan-out check passes on the synthesized
+       top and lists 39 endpoints in ``u_ahb`` on the old RTL's. Sign-off's
+       crossing entry for the flag matches no crossing with either
+       netlist (tool row in ``signoff/pending``)
 
 Surviving mutants
 =================

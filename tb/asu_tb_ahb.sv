@@ -258,7 +258,12 @@ module asu_tb_ahb
   localparam real EDGE_MARGIN_NS = 0.05;
   localparam int WAIT_LIMIT = 16;
 
+  // The bridge acts on the flag at edge 3 after the rst_n fall, or at edge 4 when the first flop of its
+  // synchronizer resolves late. An access that ends before edge 4 may still answer OKAY.
+  localparam int FLAG_ACT_EDGE = 4;
+
   int core_release_edges;
+  int core_fall_edges;
   logic hresetn_seen_low;
   logic watch_active;
   logic watch_core;
@@ -273,6 +278,7 @@ module asu_tb_ahb
 
   initial begin
     core_release_edges = 0;
+    core_fall_edges = 0;
     hresetn_seen_low = 1'b0;
     watch_active = 1'b0;
   end
@@ -287,6 +293,13 @@ module asu_tb_ahb
 
   always @(posedge hclk) begin
     core_low = core_reset_active && ($realtime - core_fall_ns >= EDGE_MARGIN_NS);
+
+    // Count hclk edges that see rst_n low, the first of them being edge 1
+    if (!core_low) begin
+      core_fall_edges = 0;
+    end else if (core_fall_edges < 1000000) begin
+      core_fall_edges++;
+    end
 
     // Count hclk edges since the rst_n release, the first edge after it being edge 1
     if (core_reset_active || ($realtime - core_rise_ns < EDGE_MARGIN_NS)) begin
@@ -308,8 +321,8 @@ module asu_tb_ahb
         watch_active = 1'b0;
       end else if (hreadyout) begin
         if (watch_must_error && !hresp) begin
-          fail($sformatf("AHB access to %h answered OKAY although rst_n was low at its address phase or in a wait state",
-                         watch_address));
+          fail($sformatf("AHB access to %h answered OKAY with its address phase or a wait state at hclk edge %0d or later after the rst_n fall",
+                         watch_address, FLAG_ACT_EDGE));
         end
         if (watch_must_answer && watch_core_high && hresp) begin
           fail($sformatf("AHB access to %h answered ERROR with its address phase %0d hclk edges after the rst_n release, where the core-in-reset flag must be clear within %0d",
@@ -320,7 +333,7 @@ module asu_tb_ahb
         end
         watch_active = 1'b0;
       end else begin
-        if (!hresp && core_low) begin
+        if (!hresp && (core_fall_edges >= FLAG_ACT_EDGE)) begin
           watch_must_error = 1'b1;
         end
         watch_waits++;
@@ -340,7 +353,7 @@ module asu_tb_ahb
       watch_address = haddr;
       watch_core = (hsize == 3'd2) && (haddr[1:0] == 2'd0) && is_core_register(haddr, hwrite);
       watch_id = (hsize == 3'd2) && (haddr == 12'h000) && !hwrite;
-      watch_must_error = watch_core && core_low;
+      watch_must_error = watch_core && (core_fall_edges >= FLAG_ACT_EDGE);
       watch_must_answer = watch_core && !core_reset_active && (core_release_edges > FLAG_CLEAR_EDGES);
       watch_core_high = !core_reset_active;
       watch_release_edge = core_release_edges;

@@ -3,7 +3,7 @@
 set -u
 
 cd "$(dirname "$0")/../.."
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 # Run the given plusargs entries, or every run of the bench
