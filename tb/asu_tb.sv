@@ -1938,6 +1938,27 @@ module asu_tb;
     end
   endfunction
 
+  // hclk edges after the last rst_n fall
+  real counted_fall_ns = -1.0;
+  longint fall_first_hclk_cycle;
+
+  // Note edge 1, the first hclk edge that the AHB monitor counts as seeing rst_n low
+  always @(posedge hclk) begin
+    if (core_reset_active && ($realtime - core_fall_ns >= u_ahb.EDGE_MARGIN_NS)
+        && (counted_fall_ns != core_fall_ns)) begin
+      counted_fall_ns = core_fall_ns;
+      fall_first_hclk_cycle = hclk_cycle;
+    end
+  end
+
+  // Return the hclk edge after the last rst_n fall at which an AHB-Lite access ended, or 0 before edge 1
+  function automatic int end_edge_after_fall(input int id);
+    if ((counted_fall_ns != core_fall_ns) || (u_ahb.result_end[id] < fall_first_hclk_cycle)) begin
+      return 0;
+    end
+    return int'(u_ahb.result_end[id] - fall_first_hclk_cycle) + 1;
+  endfunction
+
   // Random L2 and crossbar behaviour for a start state
   function automatic void random_links(input int illegal_percent, input logic hold_credits);
     for (int k = 0; k < 4; k++) begin
@@ -2179,9 +2200,13 @@ module asu_tb;
         core_reset(CORE_RESET_MIN, random_range(-8, 8), random_range(-8, 8));
         begin
           u_ahb.wait_result(id, data, response);
-          if (flight_ahb_wait && (response != RESP_ERROR)) begin
-            fail($sformatf("%s: %s in its wait states when rst_n fell answered %s, expected ERROR", what,
-                           access_name(kind), response_name(response)));
+
+          // Allow an OKAY only up to the edge at which the bridge must act on the flag
+          if (flight_ahb_wait && (response != RESP_ERROR)
+              && ((response != RESP_OKAY) || (end_edge_after_fall(id) > u_ahb.FLAG_ACT_EDGE))) begin
+            fail($sformatf("%s: %s in its wait states when rst_n fell answered %s at hclk edge %0d after the fall, expected ERROR or an OKAY by edge %0d",
+                           what, access_name(kind), response_name(response), end_edge_after_fall(id),
+                           u_ahb.FLAG_ACT_EDGE));
           end
           if (core_reset_active) begin
             expect_read(REG_ID, ID_VALUE, 32'hFFFFFFFF, {what, " ID read while rst_n is low"});
@@ -2362,8 +2387,9 @@ module asu_tb;
 
       // Check the cut access and the first access after hresetn, which the monitor judges by the flag
       u_ahb.wait_result(id, data, response);
-      if (response == RESP_OKAY) begin
-        fail($sformatf("%s: %s in its wait states answered OKAY through both resets", what, access_name(kind)));
+      if ((response == RESP_OKAY) && (end_edge_after_fall(id) > u_ahb.FLAG_ACT_EDGE)) begin
+        fail($sformatf("%s: %s in its wait states answered OKAY through both resets at hclk edge %0d after the rst_n fall, later than edge %0d",
+                       what, access_name(kind), end_edge_after_fall(id), u_ahb.FLAG_ACT_EDGE));
       end
       u_ahb.wait_result(id_first, data, response);
       check_first_cycle(id_first, $sformatf("%s first access", what));

@@ -83,8 +83,9 @@ needs Debian's `rumur`. `.ci/run` installs the Debian packages it uses.
 ## How to build and test
 
 The test command is `make test`. It runs the cell-list test (which must refuse the bad inputs in `tests/cases/`),
-the power-sources check test, the ALU unit test and the self-checking top-level bench (12 runs, about 7 s once
-built).
+the power-sources check test, the ALU unit test, the bridge split-sampling test (`tests/bridge_reset`, about two
+minutes in Icarus, which must also fail the unsynchronized bridge kept in `tests/cases/`) and the self-checking
+top-level bench (12 runs, about 7 s once built).
 
 | Command | What it does |
 |---|---|
@@ -108,7 +109,9 @@ built).
 rest, each failing when it cannot run: the cell-list test, the ALU unit test, `flow/scripts/check_floorplan.tcl`
 (utilization, keep-outs, pin sides, macro orientation, layers, scan chains, in CI), the Murphi models, and on the
 final databases `tests/scan/run.sh` (a pattern flushed through every chain of both levels), `tests/fourstate/run.sh`
-(an Icarus run in which no control output is unknown after reset), `flow/scripts/cell_report.tcl` (banned
+(an Icarus run in which no control output is unknown after reset), `tests/reset_fanout/run.sh` (every register
+that `rst_n` clears may feed only registers that it clears too, synchronizer first stages and the three clk reset
+stages; it must also fail the bad case in `tests/cases/`), `flow/scripts/cell_report.tcl` (banned
 instances and SLVT share), `flow/scripts/layout_report.tcl` (utilization, channels, skew, insertion delay, SRAM
 clock leads) `flow/scripts/flat_timing.tcl` (flat timing across the hierarchy in sta) and `flow/scripts/power_sources.sh check`
 (the committed bump feed points of the top, `signoff/asu_top.power.toml`, against its grid). `make own-checks` runs
@@ -116,6 +119,12 @@ them. On the final databases of run r22 the scan flush, the four-state run, both
 layout report and the power-source check pass. The top's layout report fails the SRAM clock lead of request-buffer
 bank 2 (24.7 ps at FF against 25 ps), and flat timing fails with hold -3.0 ps at FF at one endpoint (setup +2.2 ps
 at SS). Both stand open in `signoff/pending`. On r22 these checks ran as `make own-checks` in the build's checkout.
+
+`signoff`'s crossing search does not follow a register's asynchronous clear to its output. The core-in-reset flag,
+which `rst_n` sets through such a clear, therefore reaches the bridge unseen by it: the `[[crossing]]` entry that
+names the flag's path into the bridge's synchronizer matches no crossing, with or without the synchronizer. The
+item stays open in `signoff/pending` as a `tool:` row, and the reset fan-out check and the bridge split-sampling
+test stand in for it.
 
 ## Documents
 
