@@ -1,0 +1,91 @@
+Bridge flag synchronizer and a rebuild on a new machine
+=======================================================
+
+Run r23 builds both levels from an empty build folder on a new machine, in
+the project's own checkout: the partition with ``make -j1 NUM_THREADS=12
+PARTITION_VIEW_STAGE=6_final slice-views`` (commit dcf3e0e's flow), then
+the top with ``make -j1 NUM_THREADS=14 PARTITION_VIEW_STAGE=6_final
+top-views`` at commit f0bcb7a. The top's RTL changes in the AHB-Lite
+bridge, so the top starts again from synthesis.
+
+Cause
+-----
+
+``rst_n`` sets the core-in-reset flag asynchronously, through the clear of
+``u_reset.u_hclk_sync.rst_n_out_reg``, and the flag went into the bridge's
+``access_error``, ``start``, the ``STATE_WAIT_START`` and
+``STATE_WAIT_ACK`` branches and the ``request`` flop with no hclk flop
+between. The flops of one state register could take a rising flag on
+different sides of one hclk edge. In ``STATE_WAIT_START`` with ``start``
+high, ``state[2]`` taking the flag as low and ``state[0]`` as high gives
+state 3'd0 with ``hreadyout`` low, and the default branch raises
+``hreadyout`` only on an address phase, which needs ``hreadyout`` high.
+The AHB-Lite segment then waits until ``hresetn``.
+
+Nothing reported the path. The SDC's ``rst_n`` exceptions covered every
+path from the port. The timer follows no clear arc, and sign-off's
+crossing search does not follow a clear to its register's output, so
+neither sees the flag as anything but an hclk register.
+
+Changes
+-------
+
+* The bridge reads the flag through a two-flop hclk synchronizer
+  (``u_ahb.u_core_in_reset_sync``) and acts on it at the third hclk edge
+  after ``rst_n`` falls, or the fourth if the first flop resolves late. The
+  clk side keeps its held response word still during reset, since the
+  bridge can still take it for an acknowledge seen before the flag. The
+  interface specification's Resets section gives the new outcomes.
+* The ``rst_n`` max-delay and hold false path name the four reset
+  synchronizer flops alone. A sign-off ``[[crossing]]`` entry names the
+  flag's path into the new synchronizer.
+* ``tests/bridge_reset`` loads each bridge register from a copy that saw
+  the flag low or one that saw it high, at every edge of a clk-domain
+  access. ``tests/reset_fanout`` follows each register that ``rst_n``
+  clears to the registers behind it.
+* The top's grid gets seven M5 pairs beside the request-buffer banks' pin
+  edges (one place already had a core pair within 1 um), for run r22's
+  drop on rails that the bank cuts off from the east.
+* The ECO keeps each memory's clock lead at 28 ps or more while trimming
+  for setup, and puts up to two ``BUFx2`` ahead of each endpoint that hold
+  repair leaves under its margin.
+
+Checks of the change
+--------------------
+
+.. code-block:: text
+
+   bridge_reset, rtl/asu_top_ahb.sv                 327680 trials, 0 failed      PASS
+   bridge_reset, bridge from before the change      81920 trials, 45184 failed   FAIL (expected)
+   reset_fanout, synthesized top                    6 endpoints                  PASS
+   reset_fanout, synthesized top of commit dcf3e0e  39 endpoints in u_ahb        FAIL
+   signoff --only crossings, both netlists          synchroniser/u_reset.u_hclk_sync.rst_n_out_reg:
+                                                    matches no crossing that an earlier entry has not taken
+
+The crossing runs used a scratch database linked from each synthesized
+netlist (the partition as its placed abstract), outside the build. Both
+also failed ``unlisted/shift`` on ``u_reset.core_rst_n_reg`` into the hclk
+reset synchronizer, which the synthesized netlist shows in shift mode and
+run r22's final netlist did not; it was not looked into further. With the
+old bridge, the bench's AHB monitor passes all 12 runs, since zero-delay
+simulation cannot split the flag; only the split test shows the fault.
+The early sign-off run on the new synthesized top passes sdc, constrained
+and exceptions.
+
+Results by stage
+----------------
+
+.. code-block:: text
+
+   level      stage                  setup WNS (SS)   TNS          hold (FF)   cells    area (um2)
+   asu_slice  ECO, finish             +8.7 ps          0.0          +5.0 ps     36,446   5,481
+   asu_slice  sign-off                +8.7 ps          0.0          +4.8 ps     --       5,481
+   asu_top    placement            -104.8 ps         -0.87 ns      --          50,070   8,852
+   asu_top    clock tree            -20.4 ps         -0.27 ns      -8.0 ps     57,722   9,509
+   asu_top    route (GR, repaired)    0.0 ps          0.0          +4.0 ps     --       --
+
+The partition came out as run r20a's (same slack, cells and area), and
+its sign-off (``build/signoff/asu_slice``) gives SIGNOFF PASS with 29
+checks passed. The top's placement overflow is 0, as is its global
+route's. ``signoff run signoff/asu_top.toml --only
+lock,design,bench,coverage,mutants`` passes all five on the new RTL.

@@ -7,7 +7,7 @@ slice that owns it, and returns the old values once every sector has been writte
 as a top level, `asu_top`, with four copies of one hardened partition, `asu_slice`, and 18 SRAM macros, on the
 yield-approved cell list that a script derives from the installed Liberty.
 
-![asu_top placed (run r22), cell density with the four partitions along the south edge and each bank's write registers beside it](runs/asu_top_place.png)
+![asu_top placed (run r23), cell density with the four partitions along the south edge and each bank's write registers beside it](runs/asu_top_place.png)
 
 ![asu_slice, routed and signed off (run r20a)](runs/asu_slice_final.png)
 
@@ -15,33 +15,33 @@ yield-approved cell list that a script derives from the installed Liberty.
 
 ![asu_top static IR drop at sign-off (run r22), worst beside the pin edge of request-buffer bank 2](runs/asu_top_ir_r22.png)
 
-**Status: the partition passes sign-off. The top's sign-off (run r22) passes setup and hold and fails two checks,
-the electrical `port_buffers` item and static IR drop, and two own checks of the top miss by 3.0 ps and 0.3 ps.**
-RTL freeze is declared at commit 00ebd08. Three changes to the top followed it (the design plan, RTL freeze): the
+**Status: not signed off. The partition passes sign-off (run r23, `build/signoff/asu_slice`). The top is being
+rebuilt from synthesis for a change to the AHB-Lite bridge (run r23); its last completed sign-off, run r22's, failed
+the electrical `port_buffers` item and static IR drop.**
+RTL freeze is declared at commit 00ebd08. Four changes to the top followed it (the design plan, RTL freeze): the
 ingress registers the sector hash, each request-buffer bank writes one cycle later from registers beside the bank,
-and the partitions' scan outputs pass an AND with `test_mode` (commit 600630e). The partition's sources are
-unchanged.
+the partitions' scan outputs pass an AND with `test_mode` (commit 600630e), and the bridge reads the core-in-reset
+flag through a two-flop hclk synchronizer (commit f0bcb7a). The partition's sources are unchanged.
 
-Run r22 (record `runs/r22_scan_gates_eco.rst`) rebuilt the top from synthesis on the partition of run r20a, with
-every scan output gated by `test_mode`, the ECO taking side loads off the drivers of its last failing paths, and
-its hold repair counting the views' missing variation behind partition outputs. The partition's `signoff run
-signoff/asu_slice.toml --record` (`slice_r22`) gives **SIGNOFF PASS** (setup +8.7 ps at SS, hold +4.8 ps at FF), as
-does its `--release` run (`slice_r22_release`). The top's `signoff run signoff/asu_top.toml --release`
-(`top_r22_release`) passes slack (setup +10.4 ps at SS, hold +1.8 ps at FF), clocks, equivalence, the bench on RTL
-and netlist, coverage, mutants, LVS, routing and the rest, and fails two checks. The electrical check's
-`port_buffers` item fails because the ECO put the eight gates of the top's own chains between the port buffers and
-the ports; the ECO script now puts them ahead of the port buffers (commit 5e4a9c6), which needs the top's ECO to run
-again, and that has not been run. Static IR drop is 2.64% on VDD and 3.17% on VSS against 2.5%, worst beside the pin
-edge of request-buffer bank 2. DRC passes on the deck's 396 windows. The run's verdict is SIGNOFF FAIL, since
-levels also fails (the partition's GDS was written again when its finish stage reran for the net renaming, after
-the partition's own sign-off in that checkout) and record fails on power (85.5 mW against the 213.9 mW recorded from
-run r21, not yet explained). The top's `--record` run was ended by the machine's memory limit and not repeated, so
-the top's rows of `runs/signoff.csv` are still run r21's. Of the project's own checks, the four-state run now passes (no unknown
-sample), as do the scan flush, both cell reports, the partition's layout report and the power-source check. Flat
-timing misses hold at FF by 3.0 ps at one L2 input of `u_slice0`, and the top's layout report misses the SRAM clock
-lead of request-buffer bank 2 at FF (24.7 ps against 25 ps). The build ran in a separate checkout as `make
-top-views` followed by the sign-off and own-check commands, not as one uninterrupted `make signoff`, so release 1.0
-is not made.
+The flag is set asynchronously by `rst_n`, and the bridge's state flops could take it on different sides of one
+hclk edge and stop the AHB-Lite segment (design review, row C27). The bridge now acts on the flag two or three hclk
+edges later, which the interface specification's Resets section gives. Run r23 (record
+`runs/r23_bridge_flag_rebuild.rst`) built both levels from an empty build folder on a new machine. The partition
+came out as run r20a's and its `signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (setup +8.7 ps at SS,
+hold +4.8 ps at FF). The top's function checks (`--only lock,design,bench,coverage,mutants`) pass on the new RTL.
+The top reached detailed routing in this run, with setup met and hold +4.0 ps at FF after global routing; its ECO,
+finish, views, sign-off and the own checks on it have not yet run, and the figures of the top in the table below
+are run r22's unless marked. The run also carries fixes for r22's open items: the ECO puts the top's scan output
+gates ahead of the port buffers (commit 5e4a9c6), the grid adds M5 pairs beside the request-buffer banks' pin
+edges for the IR drop, and the ECO holds each memory's clock lead at 28 ps and buffers the hold misses that its
+repair leaves. None of them has yet been judged on a finished top.
+
+Run r22 (record `runs/r22_scan_gates_eco.rst`) gave the top's last sign-off: `top_r22_release` passed slack
+(setup +10.4 ps at SS, hold +1.8 ps at FF), clocks, equivalence, the bench on RTL and netlist, coverage, mutants,
+LVS, DRC and routing, and failed `port_buffers`, static IR drop (2.64% VDD and 3.17% VSS against 2.5%), levels
+and record. The record's power (85.5 mW against 213.9 mW) is the top without its partitions: 213.9 less four
+times the partition's 32.1 mW is 85.4 mW. The top takes a partition's power from the partition's own sign-off run
+in its default folder, and run r22's partition runs were written to other folders. Release 1.0 is not made.
 
 The bench starts every flop at a random value. It now also sweeps FADD cancellation with the leading one at every
 place in every lane, which catches the partition's mutant 4. Of its other five survivors, each is equivalent or
@@ -68,9 +68,9 @@ table of runs.
 | Channels between partitions | 12 um at most | 10.37 um | r03 |
 | Static IR drop, partition | 0.5% | 0.367% (sign-off; 0.544% before the ECO's straps in r11b) | r20a |
 | Static IR drop, top | 2.5% | 2.64% VDD and 3.17% VSS (sign-off, missed; r21 2.41% and 2.28%) | r22 |
-| Coverage | 90% of lines and branches | sign-off coverage PASS at both levels, partition 100% of lines and 100% of branches | r22 |
+| Coverage | 90% of lines and branches | sign-off coverage PASS at both levels (the top's in `--only lock,design,bench,coverage,mutants`) | r23 |
 | Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,446 final | r20a |
-| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final; r21 (r20b from the tree): 58,762 final; r22: 28,710 at synthesis, 50,360 placed, 58,153 after the tree, 59,777 final | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b, r21, r22 |
+| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final; r21 (r20b from the tree): 58,762 final; r22: 28,710 at synthesis, 50,360 placed, 58,153 after the tree, 59,777 final; r23: 28,674 at synthesis, 50,070 placed, 57,722 after the tree | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b, r21, r22, r23 |
 | Top global route overflow (R8) | none | 0 tracks (3,986 before the fixes of r12) | r12, r13 |
 
 ## What you need
@@ -116,9 +116,10 @@ instances and SLVT share), `flow/scripts/layout_report.tcl` (utilization, channe
 clock leads) `flow/scripts/flat_timing.tcl` (flat timing across the hierarchy in sta) and `flow/scripts/power_sources.sh check`
 (the committed bump feed points of the top, `signoff/asu_top.power.toml`, against its grid). `make own-checks` runs
 them. On the final databases of run r22 the scan flush, the four-state run, both cell reports, the partition's
-layout report and the power-source check pass. The top's layout report fails the SRAM clock lead of request-buffer
-bank 2 (24.7 ps at FF against 25 ps), and flat timing fails with hold -3.0 ps at FF at one endpoint (setup +2.2 ps
-at SS). Both stand open in `signoff/pending`. On r22 these checks ran as `make own-checks` in the build's checkout.
+layout report and the power-source check passed; the top's layout report failed the SRAM clock lead of
+request-buffer bank 2 (24.7 ps at FF against 25 ps), and flat timing failed with hold -3.0 ps at FF at one endpoint
+(setup +2.2 ps at SS). The reset fan-out check is new in run r23 and has run only on synthesized netlists; none of
+the own checks has run on run r23's top, which has not finished.
 
 `signoff`'s crossing search does not follow a register's asynchronous clear to its output. The core-in-reset flag,
 which `rst_n` sets through such a clear, therefore reaches the bridge unseen by it: the `[[crossing]]` entry that
