@@ -108,6 +108,11 @@ r22    asu_top    600630e       ECO round 1   -28.7    -0.03   -16.9   0        
 r22    asu_top    600630e       ECO, finish   +12.3    0.0     +3.6    0         0     9,693  r22_scan_gates_eco.rst
 r22    asu_slice  64693dd       sign-off      +8.7     0.0     +4.8    0         0     5,481  r22_scan_gates_eco.rst
 r22    asu_top    600630e       sign-off      +10.4    0.0     +1.8    0         0     9,693  r22_scan_gates_eco.rst
+r23    asu_slice  64693dd       ECO, finish   +8.7     0.0     +5.0    0         0     5,481  r23_bridge_flag_rebuild.rst
+r23    asu_slice  64693dd       sign-off      +8.7     0.0     +4.8    0         0     5,481  r23_bridge_flag_rebuild.rst
+r23    asu_top    f0bcb7a       placement     -104.8   -0.87   --      0         --    8,852  r23_bridge_flag_rebuild.rst
+r23    asu_top    f0bcb7a       clock tree    -20.4    -0.27   -8.0    --        --    9,509  r23_bridge_flag_rebuild.rst
+r23    asu_top    f0bcb7a       route (GR)    0.0      0.0     +4.0    0         0     9,522  r23_bridge_flag_rebuild.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and
@@ -209,3 +214,10 @@ ff949e3, and the partition is run r20a's. Its placement overflow is the
 placement stage's congestion estimate. The sign-off row is
 ``top_r22_release``; the ECO fix of commit 5e4a9c6 came after the run and
 has not been run.
+
+Run r23 builds both levels from an empty build folder on a new machine, in
+the project's checkout: the partition from its RTL, unchanged since
+commit 64693dd, with the flow of commit dcf3e0e and the ECO script of
+commit f0bcb7a, and the top with the RTL and flow of commit f0bcb7a. Its placement overflow is the placement
+stage's congestion estimate. The top's route row is after the route
+stage's repair at global route; its detailed routing left 0 violations.

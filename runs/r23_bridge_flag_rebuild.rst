@@ -82,7 +82,12 @@ Results by stage
    asu_slice  sign-off                +8.7 ps          0.0          +4.8 ps     --       5,481
    asu_top    placement            -104.8 ps         -0.87 ns      --          50,070   8,852
    asu_top    clock tree            -20.4 ps         -0.27 ns      -8.0 ps     57,722   9,509
-   asu_top    route (GR, repaired)    0.0 ps          0.0          +4.0 ps     --       --
+   asu_top    route (GR, repaired)    0.0 ps          0.0          +4.0 ps     57,837   9,522
+
+Detailed routing of the top left 0 violations (global route 40 minutes,
+detailed route 54 minutes at 14 threads). After global routing every
+memory led its writers by 28.1 ps or more at FF (request-buffer bank 1)
+and 32.8 ps or more at SS.
 
 The partition came out as run r20a's (same slack, cells and area), and
 its sign-off (``build/signoff/asu_slice``) gives SIGNOFF PASS with 29
