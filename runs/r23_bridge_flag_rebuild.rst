@@ -94,3 +94,34 @@ its sign-off (``build/signoff/asu_slice``) gives SIGNOFF PASS with 29
 checks passed. The top's placement overflow is 0, as is its global
 route's. ``signoff run signoff/asu_top.toml --only
 lock,design,bench,coverage,mutants`` passes all five on the new RTL.
+
+The top's ECO
+-------------
+
+The ECO read the routed top at -63.5 ps of setup at SS and -18.8 ps of
+hold at FF with extracted wires. Before its routing session it added 1,011
+cells (666 hold buffers) for 3,151 nets. Two of run r22's misses came back
+in its own log, read before its routing:
+
+.. code-block:: text
+
+   eco: u_request_buffer.gen_bank\[1\].u_bank.u_macro delayed by 0 BUFx4_ASAP7_75t_L; inputs setup 520.3 ps
+        at SS and hold -8.3 ps, outputs setup 553.4 ps, lead 16.6 ps
+   eco: u_slice0/l2_wr_ready hold -6.5 to -6.5 ps at FF with 0 BUFx2_ASAP7_75t_R
+
+Request-buffer bank 1 led its writers by 28.1 ps at FF after global
+routing and by 16.6 ps (FF) and 17.0 ps (SS) on the extracted wires, with
+no trim on its clock. The ECO can only clock a memory later, so the new
+floor keeps a lead from shrinking but cannot raise one. Raising it needs
+the memory's clock earlier or its writers' later, which the ECO does not
+yet do.
+
+At ``u_slice0/l2_wr_ready``, a query on the ECO's database before routing
+(the ECO's parasitics and its partition variation) reads hold -8.4 ps at
+FF and setup +18.7 ps at SS. A ``BUFx2`` costs about 14 ps at SS, which
+would leave setup under the ECO's 15 ps margin, so the new step keeps
+none. The window is short because ``u_slice0``'s clock lands late: the
+ECO's clock balance left it 10.1 ps (SS) and 13.5 ps (FF) behind its lead
+target, on five repeaters from the partition clock root, with no delay
+buffer left to take out. That is a clock-tree stage matter (review row
+C22) and was not changed in this run.
