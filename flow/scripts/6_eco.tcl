@@ -561,7 +561,7 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
             continue
         }
         set hold [endpoint_slack $endpoint fast min]
-        set before $hold
+        set hold_before $hold
         for {set added 0} {$added < 2 && $hold < $hold_margin} {incr added} {
             set net [$load getNet]
             lassign [$load getAvgXY] found x y
@@ -597,7 +597,7 @@ if {[dict get {asu_slice 0 asu_top 1} $level]} {
             sta::worst_slack_cmd max
             break
         }
-        puts [format "eco: %s hold %.1f to %.1f ps at FF with %d %s" [get_full_name $endpoint] $before $hold \
+        puts [format "eco: %s hold %.1f to %.1f ps at FF with %d %s" [get_full_name $endpoint] $hold_before $hold \
             $added $hold_buffer]
     }
     puts "eco: $hold_buffers hold buffers ahead of endpoints that the hold repair left under $hold_margin ps"
