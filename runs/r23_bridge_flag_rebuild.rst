@@ -125,3 +125,30 @@ ECO's clock balance left it 10.1 ps (SS) and 13.5 ps (FF) behind its lead
 target, on five repeaters from the partition clock root, with no delay
 buffer left to take out. That is a clock-tree stage matter (review row
 C22) and was not changed in this run.
+
+The first ECO session's routing left 0 violations after 49 minutes, and
+then stopped on its report:
+
+.. code-block:: text
+
+   eco route: detailed route left 0 violations
+   Error: eco_route.tcl, 108 not enough arguments for all format specifiers
+   Error: 6_eco.tcl, 703 eco: routing session 1 failed: child process exited abnormally
+
+The new hold-buffer step had stored an endpoint's slack in ``before``,
+the variable that holds the ECO's slack summary, so the summary file held
+one number. Make removed the routed database. Commit be8f40a renames the
+step's variable, and the ECO ran again from the routed database, started
+by hand with the same settings as make's, since a make run would first
+have repeated the partition's ECO for the changed script.
+
+Noticed
+-------
+
+``make power-sources-check``, run without ``PARTITION_VIEW_STAGE=6_final``
+while the top was in detailed routing, wrote the partition's placed
+abstract over its final LEF and Liberty views and ran the top's floorplan
+stage again. The views were written again from the final database with
+the views script before the ECO read them (the parasitics differ from the
+earlier ones only in their date line). The power-source check itself
+passed (1,440 feed points).

@@ -101,7 +101,9 @@ top-level bench (12 runs, about 7 s once built).
 | `make own-checks` | the project's own checks on the final databases |
 | `make signoff` | every level to GDS, the views, `signoff run` on both levels and the own checks; fails at the end if any failed |
 
-`build/` is the build folder. Each stage reruns when the content of its inputs changes, not their dates.
+`build/` is the build folder. Each stage reruns when the content of its inputs changes, not their dates. Give every
+target of the top after the partition is routed `PARTITION_VIEW_STAGE=6_final`, as `make signoff` does: with the
+default, the top reads the partition's placed abstract, and make writes that over the partition's final views.
 
 ## Checks of the project's own
 
