@@ -29,9 +29,10 @@ edges later, which the interface specification's Resets section gives. Run r23 (
 `runs/r23_bridge_flag_rebuild.rst`) built both levels from an empty build folder on a new machine. The partition
 came out as run r20a's and its `signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (setup +8.7 ps at SS,
 hold +4.8 ps at FF). The top's function checks (`--only lock,design,bench,coverage,mutants`) pass on the new RTL.
-The top reached detailed routing in this run, with setup met and hold +4.0 ps at FF after global routing; its ECO,
-finish, views, sign-off and the own checks on it have not yet run, and the figures of the top in the table below
-are run r22's unless marked. The run also carries fixes for r22's open items: the ECO puts the top's scan output
+The top was routed in this run with 0 violations, after global routing with setup met and hold +4.0 ps at FF. Its
+ECO was still running when this was written (a first ECO session stopped on a fault of the new hold-buffer step,
+fixed in commit be8f40a), so its finish, views, sign-off and the own checks on it have not run, and the figures of
+the top in the table below are run r22's unless marked. The run also carries fixes for r22's open items: the ECO puts the top's scan output
 gates ahead of the port buffers (commit 5e4a9c6), the grid adds M5 pairs beside the request-buffer banks' pin
 edges for the IR drop, and the ECO holds each memory's clock lead at 28 ps and buffers the hold misses that its
 repair leaves. None of them has yet been judged on a finished top.
