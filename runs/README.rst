@@ -113,6 +113,7 @@ r23    asu_slice  64693dd       sign-off      +8.7     0.0     +4.8    0        
 r23    asu_top    f0bcb7a       placement     -104.8   -0.87   --      0         --    8,852  r23_bridge_flag_rebuild.rst
 r23    asu_top    f0bcb7a       clock tree    -20.4    -0.27   -8.0    --        --    9,509  r23_bridge_flag_rebuild.rst
 r23    asu_top    f0bcb7a       route (GR)    0.0      0.0     +4.0    0         0     9,522  r23_bridge_flag_rebuild.rst
+r23    asu_top    be8f40a       ECO round 1   -10.4    -0.01   +1.9    0         0     --     r23_bridge_flag_rebuild.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and

@@ -152,3 +152,17 @@ stage again. The views were written again from the final database with
 the views script before the ECO read them (the parasitics differ from the
 earlier ones only in their date line). The power-source check itself
 passed (1,440 feed points).
+
+The second ECO session's first round (``reports/eco_round1.txt``) routed
+3,151 nets to 0 violations in 46 minutes:
+
+.. code-block:: text
+
+   corner   check  wns_before   tns_before        wns          tns
+   slow     setup       -63.5      -1350.6      -10.4        -11.6
+   fast     hold        -18.8      -1539.4        1.9          0.0
+   slew_violations 0
+
+It left setup under 0, so a second round started (54 cells, 146 nets),
+reading bank 1's lead at 18.4 ps. The second round was still routing at
+the end of this session, so the top has no final database in run r23.

@@ -30,7 +30,8 @@ edges later, which the interface specification's Resets section gives. Run r23 (
 came out as run r20a's and its `signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (setup +8.7 ps at SS,
 hold +4.8 ps at FF). The top's function checks (`--only lock,design,bench,coverage,mutants`) pass on the new RTL.
 The top was routed in this run with 0 violations, after global routing with setup met and hold +4.0 ps at FF. Its
-ECO was still running when this was written (a first ECO session stopped on a fault of the new hold-buffer step,
+ECO's first round ended at -10.4 ps of setup at SS and +1.9 ps of hold at FF with 0 routing violations, and its
+second round was still routing when this was written (a first ECO session stopped on a fault of the new hold-buffer step,
 fixed in commit be8f40a), so its finish, views, sign-off and the own checks on it have not run, and the figures of
 the top in the table below are run r22's unless marked. The run also carries fixes for r22's open items: the ECO puts the top's scan output
 gates ahead of the port buffers (commit 5e4a9c6), the grid adds M5 pairs beside the request-buffer banks' pin
