@@ -241,7 +241,9 @@ puts "cts: [llength $tree_buffers] buffers in the free-running tree"
 # pin buffer keeps the slew low (a BUFx4 drove the lock table's two 25 fF clock pins with 120 ps at SS).
 # The search starts below the nearest leaf buffer and moves up one level at a time.
 set required_lead 25.0
-set lead_guard 5.0
+# At the top the guard also covers the lead that extraction takes: run r23 trimmed request-buffer bank 1 to
+# within a buffer of 30 ps here, read 28.1 ps after global routing and 16.6 ps on the extracted wires at FF
+set lead_guard [dict get {asu_slice 5.0 asu_top 20.0} $level]
 set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set pin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set core [$block getCoreArea]
@@ -566,6 +568,23 @@ if {[dict size $partition_clock_pins]} {
 
     set delay_master BUFx4_ASAP7_75t_L
     set registers [register_clock_pins]
+
+    # Start every partition and the top's register tree one delay buffer late, so that the ECO can bring
+    # any partition forward on the extracted wires by taking its buffer out. On run r23 the ECO read
+    # u_slice0, on five repeaters, 13.5 ps late at FF with no delay buffer ahead of its chain to remove.
+    insert_buffer -buffer_cell $delay_master -load_pins $register_roots \
+        -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
+        -buffer_name register_clock_delay -net_name register_clock_delay_net
+    set register_roots [list [get_pins [[net_driver [[sta::sta_to_db_pin [lindex $register_roots 0]] getNet]] getName]/A]]
+    dict for {name tap} $partition_taps {
+        lassign [$tap getLocation] x y
+        insert_buffer -buffer_cell $delay_master -load_pins [get_pins [$tap getName]/A] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name partition_clock_delay -net_name partition_clock_delay_net
+        dict set partition_taps $name [net_driver [[$tap findITerm A] getNet]]
+    }
+    puts "cts: one $delay_master ahead of the top's register tree and of each partition's chain"
+
     for {set step 0} {$step < 40} {incr step} {
         estimate_parasitics -placement
         sta::worst_slack_cmd max
