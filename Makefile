@@ -85,7 +85,7 @@ LEVEL_INPUTS_asu_top := $(SLICE_VIEWS)
 FINAL_INPUTS_asu_slice :=
 FINAL_INPUTS_asu_top := $(BUILD)/asu_slice/6_final.odb
 
-# The top's clock tree leads each partition by the partition's own insertion delay
+# The top's placement and clock tree lead each partition by the partition's own insertion delay
 CTS_INPUTS_asu_slice :=
 CTS_INPUTS_asu_top := $(SLICE_CLOCKS)
 
@@ -140,7 +140,7 @@ $(eval $(call synth_rules,$(1)))
 $(eval $(call openroad_rules,$(1),2_floorplan,flow/scripts/2_floorplan.tcl,$(BUILD)/$(1)/1_synth.v,$(BUILD)/$(1)/2_floorplan.odb,$(FLOORPLAN_INPUTS_$(1)) $(LEVEL_INPUTS_$(1))))
 $(eval $(call openroad_rules,$(1),2_scan,flow/scripts/scan.tcl,$(BUILD)/$(1)/2_floorplan.odb,$(BUILD)/$(1)/2_scan.odb,$(BUILD)/$(1)/synchronizers.txt))
 $(eval $(call openroad_rules,$(1),3_pdn,flow/scripts/3_pdn.tcl,$(BUILD)/$(1)/2_scan.odb,$(BUILD)/$(1)/3_pdn.odb,$(PDN_INPUTS_$(1))))
-$(eval $(call openroad_rules,$(1),4_place,flow/scripts/4_place.tcl,$(BUILD)/$(1)/3_pdn.odb,$(BUILD)/$(1)/4_place.odb,flow/scripts/scan_stitch.tcl $(FLOORPLAN_INPUTS_$(1))))
+$(eval $(call openroad_rules,$(1),4_place,flow/scripts/4_place.tcl,$(BUILD)/$(1)/3_pdn.odb,$(BUILD)/$(1)/4_place.odb,flow/scripts/scan_stitch.tcl $(FLOORPLAN_INPUTS_$(1)) $(CTS_INPUTS_$(1))))
 $(eval $(call openroad_rules,$(1),5_cts,flow/scripts/5_cts.tcl,$(BUILD)/$(1)/4_place.odb,$(BUILD)/$(1)/5_cts.odb,flow/scripts/timing_procs.tcl $(CTS_INPUTS_$(1))))
 $(eval $(call openroad_rules,$(1),6_route,flow/scripts/6_route.tcl,$(BUILD)/$(1)/5_cts.odb,$(BUILD)/$(1)/6_route.odb,flow/scripts/timing_procs.tcl))
 $(eval $(call openroad_rules,$(1),6_eco,flow/scripts/6_eco.tcl,$(BUILD)/$(1)/6_route.odb,$(BUILD)/$(1)/6_eco.odb,flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/timing_procs.tcl flow/scripts/eco_power.tcl flow/scripts/eco_clock.tcl))
