@@ -572,6 +572,9 @@ if {[dict size $partition_clock_pins]} {
     # Start every partition and the top's register tree one delay buffer late, so that the ECO can bring
     # any partition forward on the extracted wires by taking its buffer out. On run r23 the ECO read
     # u_slice0, on five repeaters, 13.5 ps late at FF with no delay buffer ahead of its chain to remove.
+    # The chains were laid by odb, so estimate the wires first (EST-0104 otherwise).
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
     insert_buffer -buffer_cell $delay_master -load_pins $register_roots \
         -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
         -buffer_name register_clock_delay -net_name register_clock_delay_net
