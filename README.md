@@ -15,9 +15,10 @@ yield-approved cell list that a script derives from the installed Liberty.
 
 ![asu_top static IR drop at sign-off (run r22), worst beside the pin edge of request-buffer bank 2](runs/asu_top_ir_r22.png)
 
-**Status: not signed off. The partition passes sign-off (run r23, `build/signoff/asu_slice`). The top is being
-rebuilt from synthesis for a change to the AHB-Lite bridge (run r23); its last completed sign-off, run r22's, failed
-the electrical `port_buffers` item and static IR drop.**
+**Status: not signed off. The partition passes sign-off (run r24, `build/signoff/asu_slice`, and its `--release`
+run, `build/signoff/slice_r24_release`). The top is being rebuilt for a change to the AHB-Lite bridge; no top since
+run r22 has reached its finish stage, and run r22's sign-off failed the electrical `port_buffers` item and static IR
+drop.**
 RTL freeze is declared at commit 00ebd08. Four changes to the top followed it (the design plan, RTL freeze): the
 ingress registers the sector hash, each request-buffer bank writes one cycle later from registers beside the bank,
 the partitions' scan outputs pass an AND with `test_mode` (commit 600630e), and the bridge reads the core-in-reset
@@ -26,17 +27,19 @@ flag through a two-flop hclk synchronizer (commit f0bcb7a). The partition's sour
 The flag is set asynchronously by `rst_n`, and the bridge's state flops could take it on different sides of one
 hclk edge and stop the AHB-Lite segment (design review, row C27). The bridge now acts on the flag two or three hclk
 edges later, which the interface specification's Resets section gives. Run r23 (record
-`runs/r23_bridge_flag_rebuild.rst`) built both levels from an empty build folder on a new machine. The partition
-came out as run r20a's and its `signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (setup +8.7 ps at SS,
-hold +4.8 ps at FF). The top's function checks (`--only lock,design,bench,coverage,mutants`) pass on the new RTL.
-The top was routed in this run with 0 violations, after global routing with setup met and hold +4.0 ps at FF. Its
-ECO's first round ended at -10.4 ps of setup at SS and +1.9 ps of hold at FF with 0 routing violations, and its
-second round was still routing when this was written (a first ECO session stopped on a fault of the new hold-buffer step,
-fixed in commit be8f40a), so its finish, views, sign-off and the own checks on it have not run, and the figures of
-the top in the table below are run r22's unless marked. The run also carries fixes for r22's open items: the ECO puts the top's scan output
-gates ahead of the port buffers (commit 5e4a9c6), the grid adds M5 pairs beside the request-buffer banks' pin
-edges for the IR drop, and the ECO holds each memory's clock lead at 28 ps and buffers the hold misses that its
-repair leaves. None of them has yet been judged on a finished top.
+`runs/r23_bridge_flag_rebuild.rst`) built both levels from an empty build folder; its top was routed, and its
+machine was replaced while the top's ECO ran, so none of its databases remain. Run r24 (record
+`runs/r24_top_clock_margins.rst`) builds both levels again from an empty build folder, with two changes to the top's
+tree stage: the memories are clocked at least 45 ps ahead of their writers (run r23's request-buffer bank 1 fell to
+16.6 ps on the extracted wires, against 25 ps), and every partition keeps one delay buffer that the ECO can take out
+(run r23's `u_slice0` was 13.5 ps late at FF with none). The partition came out as runs r20a and r23, and
+`signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (setup +8.7 ps at SS, hold +4.8 ps at FF). The top's
+function checks (`--only lock,design,bench,coverage,mutants`) passed on the new RTL in run r23. Run r24's top was placed and its clock tree built (setup -13.8 ps at SS and hold -17.2 ps at FF after the tree stage's repair), and its route stage was running when this was written.
+The top's ECO, finish, views, sign-off and the own checks on it have not run since run r22, so the figures of the
+top in the table below are run r22's unless marked. The runs also carry fixes for r22's open items: the ECO puts
+the top's scan output gates ahead of the port buffers (commit 5e4a9c6), the grid adds M5 pairs beside the
+request-buffer banks' pin edges for the IR drop, and the ECO holds each memory's clock lead at 28 ps and buffers
+the hold misses that its repair leaves. None of them has yet been judged on a finished top.
 
 Run r22 (record `runs/r22_scan_gates_eco.rst`) gave the top's last sign-off: `top_r22_release` passed slack
 (setup +10.4 ps at SS, hold +1.8 ps at FF), clocks, equivalence, the bench on RTL and netlist, coverage, mutants,
@@ -54,8 +57,8 @@ table of runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +8.7 ps (sign-off); top: +10.4 ps (sign-off; r21 -4.6 ps); flat timing +2.2 ps | r20a, r22 |
-| Hold at FF | 0 ps | partition +4.8 ps (sign-off); top +1.8 ps (sign-off); flat timing -3.0 ps at 1 endpoint (missed; r21 -1.7 ps) | r20a, r22 |
+| Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +8.7 ps (sign-off); top: +10.4 ps (sign-off; r21 -4.6 ps); flat timing +2.2 ps | r20a and r24 (partition), r22 (top) |
+| Hold at FF | 0 ps | partition +4.8 ps (sign-off); top +1.8 ps (sign-off); flat timing -3.0 ps at 1 endpoint (missed; r21 -1.7 ps) | r20a and r24 (partition), r22 (top) |
 | SRAM clock lead (R19) | 25 ps | partition 28.4 ps or more at FF; top 24.7 ps at FF at request-buffer bank 2 (missed), 32.2 ps or more at the others (own layout reports) | r20a, r22 |
 | Clock skew at partition port registers | 55.6 ps | partition: sign-off clocks PASS; top: sign-off clocks PASS (16 of 16 items; the ECO's own measure read 37.7 ps at SS) | r20a, r22 |
 | Setup / hold uncertainty | 30 / 8 ps | in both SDCs, checked by sign-off (sdc PASS) | r05, r07 |
@@ -71,8 +74,8 @@ table of runs.
 | Static IR drop, partition | 0.5% | 0.367% (sign-off; 0.544% before the ECO's straps in r11b) | r20a |
 | Static IR drop, top | 2.5% | 2.64% VDD and 3.17% VSS (sign-off, missed; r21 2.41% and 2.28%) | r22 |
 | Coverage | 90% of lines and branches | sign-off coverage PASS at both levels (the top's in `--only lock,design,bench,coverage,mutants`) | r23 |
-| Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,446 final | r20a |
-| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final; r21 (r20b from the tree): 58,762 final; r22: 28,710 at synthesis, 50,360 placed, 58,153 after the tree, 59,777 final; r23: 28,674 at synthesis, 50,070 placed, 57,722 after the tree | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b, r21, r22, r23 |
+| Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,446 final | r20a, r24 |
+| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final; r21 (r20b from the tree): 58,762 final; r22: 28,710 at synthesis, 50,360 placed, 58,153 after the tree, 59,777 final; r23: 28,674 at synthesis, 50,070 placed, 57,722 after the tree; r24: 28,674 at synthesis, 50,070 placed, 57,783 after the tree | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b, r21, r22, r23, r24 |
 | Top global route overflow (R8) | none | 0 tracks (3,986 before the fixes of r12) | r12, r13 |
 
 ## What you need
@@ -92,7 +95,7 @@ top-level bench (12 runs, about 7 s once built).
 | Command | What it does |
 |---|---|
 | `make synth` | cell list, synthesis and synthesis timing of both levels |
-| `make slice-place`, `make top-place` | floorplan, scan, power grid and placement of a level |
+| `make slice-place`, `make top-place` | floorplan, scan, power grid and placement of a level; the top's placement reads the partition's insertion delay from its final views |
 | `make slice-check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `make model` | the Murphi models (about 13 minutes, outside CI) |
