@@ -62,6 +62,8 @@ Results by stage
    asu_slice  sign-off               +8.7 ps          0.0          +4.8 ps     --       5,481
    asu_top    placement            -104.8 ps         -0.87 ns      --          50,070   8,852
    asu_top    clock tree            -13.8 ps         -0.19 ns      -17.2 ps    57,783   9,510
+   asu_top    route (GR)            -61.0 ps         -2.57 ns      -6.3 ps     --       --
+   asu_top    route (GR, repaired)   -0.0 ps          -0.00 ns      +4.2 ps     --       --
 
 The partition came out as runs r20a and r23 (same slack, cells and area;
 ``signoff run signoff/asu_slice.toml --record`` wrote the same 15 figures
@@ -111,3 +113,22 @@ top's register insertion rose to 687.4 ps mean at SS (skew 73.4 ps) and
 441.6 ps at FF. After the stage's repair, setup is -13.8 ps at SS (run r23
 -20.4 ps) and hold -17.2 ps at FF (run r23 -8.0 ps), which the route stage
 repairs at global route.
+
+The top's route stage
+---------------------
+
+Global routing left no overflow. Its repair added 120 hold buffers and met
+setup at SS (run r23: 0.0 ps and +4.0 ps at FF). Every memory led its
+writers by 47.0 ps or more at FF with global-route parasitics (run r23:
+28.1 ps at request-buffer bank 1):
+
+.. code-block:: text
+
+   route: memory lead u_op_table.gen_half\[0\].u_macro.u_macro         slow   67.5 fast   59.4
+   route: memory lead u_op_table.gen_half\[1\].u_macro.u_macro         slow   65.2 fast   59.1
+   route: memory lead u_request_buffer.gen_bank\[0\].u_bank.u_macro    slow   66.6 fast   53.0
+   route: memory lead u_request_buffer.gen_bank\[1\].u_bank.u_macro    slow   62.3 fast   47.0
+   route: memory lead u_request_buffer.gen_bank\[2\].u_bank.u_macro    slow   64.8 fast   47.3
+   route: memory lead u_request_buffer.gen_bank\[3\].u_bank.u_macro    slow   76.8 fast   54.8
+
+DR_STATUS

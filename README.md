@@ -126,11 +126,12 @@ them. On the final databases of run r22 the scan flush, the four-state run, both
 layout report and the power-source check passed; the top's layout report failed the SRAM clock lead of
 request-buffer bank 2 (24.7 ps at FF against 25 ps), and flat timing failed with hold -3.0 ps at FF at one endpoint
 (setup +2.2 ps at SS). The reset fan-out check is new in run r23 and has run only on synthesized netlists; none of
-the own checks has run on run r23's top, which has not finished.
+the own checks has run on a top since run r22, since runs r23 and r24 stopped before the top's ECO ended.
 
 `signoff`'s crossing search does not follow a register's asynchronous clear to its output. The core-in-reset flag,
 which `rst_n` sets through such a clear, therefore reaches the bridge unseen by it: the `[[crossing]]` entry that
-names the flag's path into the bridge's synchronizer matches no crossing, with or without the synchronizer. The
+names the flag's path into the bridge's synchronizer matches no crossing, with or without the synchronizer (signoff 1.6d, runs r23 and r24; its help lists
+reset-domain crossings as not judged). The
 item stays open in `signoff/pending` as a `tool:` row, and the reset fan-out check and the bridge split-sampling
 test stand in for it.
 
