@@ -118,7 +118,7 @@ r24    asu_slice  64693dd       ECO, finish   +8.7     0.0     +5.0    0        
 r24    asu_slice  64693dd       sign-off      +8.7     0.0     +4.8    0         0     5,481  r24_top_clock_margins.rst
 r24    asu_top    f0bcb7a       placement     -104.8   -0.87   --      0         --    8,852  r24_top_clock_margins.rst
 r24    asu_top    f0bcb7a       clock tree    -13.8    -0.19   -17.2   --        --    9,510  r24_top_clock_margins.rst
-r24    asu_top    f0bcb7a       route (GR)    -0.0     -0.00   +4.2    0         --    --     r24_top_clock_margins.rst
+r24    asu_top    f0bcb7a       route (GR)    -0.0     -0.00   +4.2    0         0     9,523  r24_top_clock_margins.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and
@@ -234,4 +234,4 @@ machine, at commit 4380cd4 for the stages up to placement and commit
 top's memories and partitions). The partition's rows are the same as run
 r23's. Its placement overflow is the placement stage's congestion
 estimate. The top's route row is after the route stage's repair at global
-route.
+route; its detailed routing left 0 violations.

@@ -63,7 +63,7 @@ Results by stage
    asu_top    placement            -104.8 ps         -0.87 ns      --          50,070   8,852
    asu_top    clock tree            -13.8 ps         -0.19 ns      -17.2 ps    57,783   9,510
    asu_top    route (GR)            -61.0 ps         -2.57 ns      -6.3 ps     --       --
-   asu_top    route (GR, repaired)   -0.0 ps          -0.00 ns      +4.2 ps     --       --
+   asu_top    route (GR, repaired)   -0.0 ps          -0.00 ns      +4.2 ps     57,876   9,523
 
 The partition came out as runs r20a and r23 (same slack, cells and area;
 ``signoff run signoff/asu_slice.toml --record`` wrote the same 15 figures
@@ -131,4 +131,12 @@ writers by 47.0 ps or more at FF with global-route parasitics (run r23:
    route: memory lead u_request_buffer.gen_bank\[2\].u_bank.u_macro    slow   64.8 fast   47.3
    route: memory lead u_request_buffer.gen_bank\[3\].u_bank.u_macro    slow   76.8 fast   54.8
 
-DR_STATUS
+Detailed routing left 0 violations (18,102 after the first pass, 2,689
+after the second). Global routing with its repair took 40 minutes and
+detailed routing 74 minutes at 12 threads, with a peak of 34.3 GB. The
+route stage's database holds 57,876 cells (9,523 um2).
+
+The run stops here: the session's time was spent, so the top's ECO,
+finish, views, sign-off and own checks did not run. The next step is
+``make -j1 NUM_THREADS=14 PARTITION_VIEW_STAGE=6_final top-views`` from
+this route database.

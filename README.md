@@ -34,7 +34,7 @@ tree stage: the memories are clocked at least 45 ps ahead of their writers (run 
 16.6 ps on the extracted wires, against 25 ps), and every partition keeps one delay buffer that the ECO can take out
 (run r23's `u_slice0` was 13.5 ps late at FF with none). The partition came out as runs r20a and r23, and
 `signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (setup +8.7 ps at SS, hold +4.8 ps at FF). The top's
-function checks (`--only lock,design,bench,coverage,mutants`) passed on the new RTL in run r23. Run r24's top was placed and its clock tree built (setup -13.8 ps at SS and hold -17.2 ps at FF after the tree stage's repair), and its route stage was running when this was written.
+function checks (`--only lock,design,bench,coverage,mutants`) passed on the new RTL in run r23. Run r24's top was placed and its clock tree built (setup -13.8 ps at SS and hold -17.2 ps at FF after the tree stage's repair), and it was routed with 0 violations after global routing with setup met (-0.0 ps at SS) and hold +4.2 ps at FF, every memory leading its writers by 47.0 ps or more at FF; the session's time ended there.
 The top's ECO, finish, views, sign-off and the own checks on it have not run since run r22, so the figures of the
 top in the table below are run r22's unless marked. The runs also carry fixes for r22's open items: the ECO puts
 the top's scan output gates ahead of the port buffers (commit 5e4a9c6), the grid adds M5 pairs beside the
@@ -75,7 +75,7 @@ table of runs.
 | Static IR drop, top | 2.5% | 2.64% VDD and 3.17% VSS (sign-off, missed; r21 2.41% and 2.28%) | r22 |
 | Coverage | 90% of lines and branches | sign-off coverage PASS at both levels (the top's in `--only lock,design,bench,coverage,mutants`) | r23 |
 | Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,446 final | r20a, r24 |
-| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final; r21 (r20b from the tree): 58,762 final; r22: 28,710 at synthesis, 50,360 placed, 58,153 after the tree, 59,777 final; r23: 28,674 at synthesis, 50,070 placed, 57,722 after the tree; r24: 28,674 at synthesis, 50,070 placed, 57,783 after the tree | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b, r21, r22, r23, r24 |
+| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final; r21 (r20b from the tree): 58,762 final; r22: 28,710 at synthesis, 50,360 placed, 58,153 after the tree, 59,777 final; r23: 28,674 at synthesis, 50,070 placed, 57,722 after the tree; r24: 28,674 at synthesis, 50,070 placed, 57,783 after the tree, 57,876 routed | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b, r21, r22, r23, r24 |
 | Top global route overflow (R8) | none | 0 tracks (3,986 before the fixes of r12) | r12, r13 |
 
 ## What you need
