@@ -73,6 +73,9 @@ RTL_FILES_asu_top := $(RTL_FILES)
 BLACKBOXES_asu_slice :=
 BLACKBOXES_asu_top := asu_slice
 STAGES := synth floorplan scan pdn place cts route eco finish
+# The stage that the finishing stage reads: the partition's ECO, or the top's closing step
+FINAL_SOURCE_asu_slice := 6_eco
+FINAL_SOURCE_asu_top := 6_close
 
 # Partition views that the top reads in place of the partition
 SLICE_VIEWS := $(BUILD)/asu_slice/views/asu_slice.lef \
@@ -144,7 +147,7 @@ $(eval $(call openroad_rules,$(1),4_place,flow/scripts/4_place.tcl,$(BUILD)/$(1)
 $(eval $(call openroad_rules,$(1),5_cts,flow/scripts/5_cts.tcl,$(BUILD)/$(1)/4_place.odb,$(BUILD)/$(1)/5_cts.odb,flow/scripts/timing_procs.tcl $(CTS_INPUTS_$(1))))
 $(eval $(call openroad_rules,$(1),6_route,flow/scripts/6_route.tcl,$(BUILD)/$(1)/5_cts.odb,$(BUILD)/$(1)/6_route.odb,flow/scripts/timing_procs.tcl))
 $(eval $(call openroad_rules,$(1),6_eco,flow/scripts/6_eco.tcl,$(BUILD)/$(1)/6_route.odb,$(BUILD)/$(1)/6_eco.odb,flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/timing_procs.tcl flow/scripts/eco_power.tcl flow/scripts/eco_clock.tcl))
-$(eval $(call openroad_rules,$(1),6_final,flow/scripts/6_final.tcl,$(BUILD)/$(1)/6_eco.odb,$(BUILD)/$(1)/6_final.odb,flow/scripts/timing_procs.tcl $(FINAL_INPUTS_$(1))))
+$(eval $(call openroad_rules,$(1),6_final,flow/scripts/6_final.tcl,$(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb,$(BUILD)/$(1)/6_final.odb,flow/scripts/timing_procs.tcl $(FINAL_INPUTS_$(1))))
 
 $(SHORT_$(1))-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(SHORT_$(1))-scan: $(BUILD)/$(1)/2_scan.odb
@@ -157,6 +160,12 @@ $(SHORT_$(1))-finish: $(BUILD)/$(1)/6_final.odb
 $(SHORT_$(1)): $(SHORT_$(1))-finish
 .PHONY: $(foreach stage,$(STAGES),$(SHORT_$(1))-$(stage))
 endef
+
+# The top's closing step: faster flavours on the paths that the ECO's routing leaves under the setup margin,
+# with no net changed, ahead of the finishing stage
+$(eval $(call openroad_rules,asu_top,6_close,flow/scripts/eco_vt_close.tcl,$(BUILD)/asu_top/6_eco.odb,$(BUILD)/asu_top/6_close.odb,flow/scripts/extract.tcl flow/scripts/timing_procs.tcl))
+top-close: $(BUILD)/asu_top/6_close.odb
+.PHONY: top-close
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
