@@ -119,6 +119,11 @@ r24    asu_slice  64693dd       sign-off      +8.7     0.0     +4.8    0        
 r24    asu_top    f0bcb7a       placement     -104.8   -0.87   --      0         --    8,852  r24_top_clock_margins.rst
 r24    asu_top    f0bcb7a       clock tree    -13.8    -0.19   -17.2   --        --    9,510  r24_top_clock_margins.rst
 r24    asu_top    f0bcb7a       route (GR)    -0.0     -0.00   +4.2    0         0     9,523  r24_top_clock_margins.rst
+r24    asu_top    f0bcb7a       ECO round 1   -29.7    -0.05   -8.4    0         0     --     r24_top_clock_margins.rst
+r24    asu_top    f0bcb7a       ECO round 2   -52.0    -0.12   +5.0    0         0     --     r24_top_clock_margins.rst
+r24    asu_top    f0bcb7a       closing step  +11.4    0.0     +5.0    0         0     --     r24_top_clock_margins.rst
+r24    asu_top    f0bcb7a       ECO, finish   +10.9    0.0     +5.0    0         0     9,606  r24_top_clock_margins.rst
+r24    asu_top    f0bcb7a       sign-off      +10.9    0.0     +5.0    0         0     9,606  r24_top_clock_margins.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and
@@ -235,3 +240,10 @@ top's memories and partitions). The partition's rows are the same as run
 r23's. Its placement overflow is the placement stage's congestion
 estimate. The top's route row is after the route stage's repair at global
 route; its detailed routing left 0 violations.
+The top's ECO ran in a later session from that route database, at commit
+7c68b34; its round rows are the rounds' own extracted reports. The closing
+step (commit 1a96a92) gives the cells of paths under 10 ps of setup a faster
+flavour without changing a wire. The sign-off row is the ``--record`` run in
+``build/signoff/asu_top`` (SIGNOFF OPEN: 28 checks passed, the crossing
+check open on its tool row). ``asu_top_final.png`` is now run r24's routed
+top, and ``asu_top_ir_r24.png`` its sign-off drop map.

@@ -64,6 +64,12 @@ Results by stage
    asu_top    clock tree            -13.8 ps         -0.19 ns      -17.2 ps    57,783   9,510
    asu_top    route (GR)            -61.0 ps         -2.57 ns      -6.3 ps     --       --
    asu_top    route (GR, repaired)   -0.0 ps          -0.00 ns      +4.2 ps     57,876   9,523
+   asu_top    route (extracted)     -58.1 ps          -1.00 ns     -17.6 ps     57,876   9,523
+   asu_top    ECO round 1           -29.7 ps          -0.05 ns      -8.4 ps     --       --
+   asu_top    ECO round 2           -52.0 ps          -0.12 ns      +5.0 ps     --       --
+   asu_top    closing step          +11.4 ps           0.0          +5.0 ps     --       --
+   asu_top    finish                +10.9 ps           0.0          +5.0 ps     58,955   9,606
+   asu_top    sign-off              +10.9 ps           0.0          +5.0 ps     --       9,606
 
 The partition came out as runs r20a and r23 (same slack, cells and area;
 ``signoff run signoff/asu_slice.toml --record`` wrote the same 15 figures
@@ -136,7 +142,113 @@ after the second). Global routing with its repair took 40 minutes and
 detailed routing 74 minutes at 12 threads, with a peak of 34.3 GB. The
 route stage's database holds 57,876 cells (9,523 um2).
 
-The run stops here: the session's time was spent, so the top's ECO,
-finish, views, sign-off and own checks did not run. The next step is
-``make -j1 NUM_THREADS=14 PARTITION_VIEW_STAGE=6_final top-views`` from
-this route database.
+The first session stopped here. The next session went on from this route
+database in the same build folder, with ``make -j1 NUM_THREADS=14
+PARTITION_VIEW_STAGE=6_final top-views`` at commit 7c68b34.
+
+The top's ECO
+-------------
+
+The extracted route database read -58.1 ps of setup at SS and -17.6 ps of
+hold at FF. The first round split two clock leaves, gated the eight top scan
+outputs with ``test_mode``, took ``u_slice0``'s delay buffer out (it was
+25.9 ps late at SS and 17.2 ps at FF), delayed both operation-table memories
+by one ``BUFx4``, added 296 slew buffers, swapped 492 cells to a faster
+flavour and 514 hold buffers, and left -29.7 ps at SS and -8.4 ps at FF once
+routed (6,216 violations after the first detailed-routing pass, 0 after the
+fifth). The second round added 95 cells and left -52.0 ps at SS and +5.0 ps
+at FF; the two rounds took 51 and 56 minutes at 14 threads.
+
+The second round's slew repair put a ``BUFx3`` on two return-crossbar nets
+that carry ``u_slice3/merge_old_data`` (267 ps of slew at 40 fF, under the
+320 ps limit but over the repair's 20% margin). Its setup repair then timed
+those new nets without their wires and read +15.1 ps; routed and extracted,
+the three paths through them read -52.0, -39.2 and -30.4 ps (the arrival at
+``_37303_/B2`` rose from 1169.7 to 1214.5 ps):
+
+.. code-block:: text
+
+   round 1, extracted:  wire28294/Y (BUFx3_R)  fanout 4   40.2 fF  slew 168.9   ->  _37303_/B2 at 1169.7 ps
+   round 2, extracted:  wire28294/Y (BUFx3_R)  fanout 1   19.2 fF  slew  83.4
+                        wire28843/Y (BUFx3_R)  fanout 4   20.4 fF  slew  90.3   ->  _37303_/B2 at 1214.5 ps
+
+Closing step
+------------
+
+A new top-only stage, ``6_close`` (``flow/scripts/eco_vt_close.tcl``,
+commit 1a96a92), reads the ECO database with its extracted wires and gives
+the cells of each path under 10 ps at SS the next faster flavour, one at a
+time from the endpoint back, keeping a swap only where the endpoint gains and
+no hold path through the cell falls under 5 ps at FF. A flavour swap changes
+no wire, so the stage needs no routing; it reads the extraction again after
+its swaps. It swapped 15 ``BUFx12f`` repeaters from R to L and took none
+back:
+
+.. code-block:: text
+
+   close: u_return.xbar_rsp_data[948]_reg/D setup -52.0 to 11.4 ps at SS
+   close: u_return.xbar_rsp_data[873]_reg/D setup -39.2 to 11.4 ps at SS
+   close: u_return.xbar_rsp_data[105]_reg/D setup -30.4 to 12.8 ps at SS
+   close: after the swaps slow setup WNS 11.4 ps TNS 0.0 ps
+   close: after the swaps fast hold WNS 5.0 ps TNS 0.0 ps
+
+The finishing stage then read +10.9 ps at SS and +5.0 ps at FF, with no
+slew, capacitance or fanout violation, 58,955 cells and 9,606.1 um2.
+
+Own checks
+----------
+
+``make -j1 NUM_THREADS=4 PARTITION_VIEW_STAGE=6_final own-checks`` passed
+every check on the final databases of both levels:
+
+.. code-block:: text
+
+   scan flush           24 of 24 top chains, 4 of 4 partition chains
+   four-state           PASS (its mutant fails as it must)
+   reset fan-out        PASS, rst_n clears the 4 synchronizer flops, 6 endpoints behind them
+   cell reports         0 banned; SLVT 2.32% (partition), 4.18% (top) of instances
+   layout report, top   SRAM leads 35.3 ps or more at SS and 35.8 ps or more at FF (bank 1)
+   flat timing          setup +6.5 ps at SS, hold +3.2 ps at FF, 0 failing endpoints
+   power sources        1,440 feed points match the grid
+
+Flat timing puts the partitions' registers at 659.0, 677.7, 690.2 and
+661.8 ps mean at SS against the top's 659.4 ps, and at 419.7, 419.3, 426.1
+and 417.8 ps at FF against 417.8 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/asu_top.toml --record`` (signoff 1.6d, 10 jobs, 57
+minutes) on the finished top, in its default folder ``build/signoff/asu_top``,
+with the partition's sign-off of this run in ``build/signoff/asu_slice``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  crossings    8 of 9 items passed
+     fail synchroniser/u_reset.u_hclk_sync.rst_n_out_reg: ... matches no crossing that an
+          earlier entry has not taken [open: tool: ...]
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=215.51 ... setup_slack_ns=0.01087 hold_slack_ns=0.005001 ...
+   SIGNOFF OPEN asu_top (not signed off): 28 passed; open: crossings; not applicable: frozen,
+        antenna, rebuilt, faults, record
+
+Every check but the crossing check passes, run r22's four failed items among
+them: ``port_buffers`` (the ECO's test-mode gates now stand ahead of the port
+buffers), the static IR drop (``make top-drop-map``: 1.88% on VDD at
+``wire13253`` and 1.75% on VSS, against 2.5%; run r22 2.64% and 3.17%; picture
+``asu_top_ir_r24.png``), levels, and the record's power (215.5 mW, the top
+with its partitions). The crossing check fails only the item that
+``signoff/pending`` lists as a tool limit: it does not follow the flag flop's
+asynchronous clear from ``rst_n``. So the top is not signed off.
+
+Before the closing step existed, a run of ``--only
+power,ir,electrical,clocks,crossings,levels,structure`` on the ECO's finished
+database (``build/signoff/top_probe``) found the same crossing item open and
+the four rows of ``port_buffers``, IR drop, levels and power with nothing
+failing under them; those rows were taken out of ``signoff/pending``. The
+finishing stage was run again beside it, so its figures are not quoted here.

@@ -17,16 +17,16 @@ asu_slice,wire_length_um,228892
 asu_top,bench_commit_loop_cycles,9
 asu_top,bench_cycles_per_atomic,2
 asu_top,bench_stride_cycles_per_atomic,2
-asu_top,cell_area_um2,9585.97
+asu_top,cell_area_um2,9606.09
 asu_top,core_area_um2,191874
 asu_top,die_area_um2,194363
 asu_top,excepted_endpoints,384
 asu_top,exceptions,10
-asu_top,hold_slack_ns,0.000346
+asu_top,hold_slack_ns,0.005001
 asu_top,max_delays_ns,1.111
 asu_top,period_ns,1.111
-asu_top,power_mw,213.945
-asu_top,setup_slack_ns,-0.004551
-asu_top,synth_cells,28597
-asu_top,timed_endpoints,37622
-asu_top,wire_length_um,1.75327e+06
+asu_top,power_mw,215.514
+asu_top,setup_slack_ns,0.01087
+asu_top,synth_cells,28664
+asu_top,timed_endpoints,37602
+asu_top,wire_length_um,1.75853e+06

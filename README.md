@@ -11,14 +11,15 @@ yield-approved cell list that a script derives from the installed Liberty.
 
 ![asu_slice, routed and signed off (run r20a)](runs/asu_slice_final.png)
 
-![asu_top routed (run r22)](runs/asu_top_final.png)
+![asu_top routed (run r24)](runs/asu_top_final.png)
 
-![asu_top static IR drop at sign-off (run r22), worst beside the pin edge of request-buffer bank 2](runs/asu_top_ir_r22.png)
+![asu_top static IR drop at sign-off (run r24), 1.88% on VDD and 1.75% on VSS against 2.5%](runs/asu_top_ir_r24.png)
 
 **Status: not signed off. The partition passes sign-off (run r24, `build/signoff/asu_slice`, and its `--release`
-run, `build/signoff/slice_r24_release`). The top is being rebuilt for a change to the AHB-Lite bridge; no top since
-run r22 has reached its finish stage, and run r22's sign-off failed the electrical `port_buffers` item and static IR
-drop.**
+run, `build/signoff/slice_r24_release`). The top (run r24) passes every sign-off check but one: `signoff run
+signoff/asu_top.toml --record` gives SIGNOFF OPEN with 28 checks passed, and the crossing check's one failing item
+is the tool limit listed in `signoff/pending` (see Checks of the project's own). Every own check passes on run
+r24's final databases. Release 1.0 is not made.**
 RTL freeze is declared at commit 00ebd08. Four changes to the top followed it (the design plan, RTL freeze): the
 ingress registers the sector hash, each request-buffer bank writes one cycle later from registers beside the bank,
 the partitions' scan outputs pass an AND with `test_mode` (commit 600630e), and the bridge reads the core-in-reset
@@ -26,27 +27,14 @@ flag through a two-flop hclk synchronizer (commit f0bcb7a). The partition's sour
 
 The flag is set asynchronously by `rst_n`, and the bridge's state flops could take it on different sides of one
 hclk edge and stop the AHB-Lite segment (design review, row C27). The bridge now acts on the flag two or three hclk
-edges later, which the interface specification's Resets section gives. Run r23 (record
-`runs/r23_bridge_flag_rebuild.rst`) built both levels from an empty build folder; its top was routed, and its
-machine was replaced while the top's ECO ran, so none of its databases remain. Run r24 (record
-`runs/r24_top_clock_margins.rst`) builds both levels again from an empty build folder, with two changes to the top's
-tree stage: the memories are clocked at least 45 ps ahead of their writers (run r23's request-buffer bank 1 fell to
-16.6 ps on the extracted wires, against 25 ps), and every partition keeps one delay buffer that the ECO can take out
-(run r23's `u_slice0` was 13.5 ps late at FF with none). The partition came out as runs r20a and r23, and
-`signoff run signoff/asu_slice.toml` gives **SIGNOFF PASS** (setup +8.7 ps at SS, hold +4.8 ps at FF). The top's
-function checks (`--only lock,design,bench,coverage,mutants`) passed on the new RTL in run r23. Run r24's top was placed and its clock tree built (setup -13.8 ps at SS and hold -17.2 ps at FF after the tree stage's repair), and it was routed with 0 violations after global routing with setup met (-0.0 ps at SS) and hold +4.2 ps at FF, every memory leading its writers by 47.0 ps or more at FF; the session's time ended there.
-The top's ECO, finish, views, sign-off and the own checks on it have not run since run r22, so the figures of the
-top in the table below are run r22's unless marked. The runs also carry fixes for r22's open items: the ECO puts
-the top's scan output gates ahead of the port buffers (commit 5e4a9c6), the grid adds M5 pairs beside the
-request-buffer banks' pin edges for the IR drop, and the ECO holds each memory's clock lead at 28 ps and buffers
-the hold misses that its repair leaves. None of them has yet been judged on a finished top.
-
-Run r22 (record `runs/r22_scan_gates_eco.rst`) gave the top's last sign-off: `top_r22_release` passed slack
-(setup +10.4 ps at SS, hold +1.8 ps at FF), clocks, equivalence, the bench on RTL and netlist, coverage, mutants,
-LVS, DRC and routing, and failed `port_buffers`, static IR drop (2.64% VDD and 3.17% VSS against 2.5%), levels
-and record. The record's power (85.5 mW against 213.9 mW) is the top without its partitions: 213.9 less four
-times the partition's 32.1 mW is 85.4 mW. The top takes a partition's power from the partition's own sign-off run
-in its default folder, and run r22's partition runs were written to other folders. Release 1.0 is not made.
+edges later, which the interface specification's Resets section gives. Run r24 (record
+`runs/r24_top_clock_margins.rst`) built both levels from an empty build folder with the new RTL. The top's tree
+stage clocks the memories at least 45 ps ahead of their writers and leaves one delay buffer ahead of every
+partition for the ECO to take out. After the ECO's two rounds, a closing step, `6_close`
+(`flow/scripts/eco_vt_close.tcl`), gives the cells of paths under 10 ps of setup at SS a faster flavour. It
+changes no wire, and took the last three paths from -52.0 ps to +11.4 ps with 15 swaps. At sign-off the top has
+setup +10.9 ps at SS, hold +5.0 ps at FF, static IR drop 1.88% (VDD) and 1.75% (VSS), and 215.5 mW. The partition
+came out as runs r20a and r23, with setup +8.7 ps at SS and hold +4.8 ps at FF at sign-off.
 
 The bench starts every flop at a random value. It now also sweeps FADD cancellation with the leading one at every
 place in every lane, which catches the partition's mutant 4. Of its other five survivors, each is equivalent or
@@ -57,25 +45,25 @@ table of runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +8.7 ps (sign-off); top: +10.4 ps (sign-off; r21 -4.6 ps); flat timing +2.2 ps | r20a and r24 (partition), r22 (top) |
-| Hold at FF | 0 ps | partition +4.8 ps (sign-off); top +1.8 ps (sign-off); flat timing -3.0 ps at 1 endpoint (missed; r21 -1.7 ps) | r20a and r24 (partition), r22 (top) |
-| SRAM clock lead (R19) | 25 ps | partition 28.4 ps or more at FF; top 24.7 ps at FF at request-buffer bank 2 (missed), 32.2 ps or more at the others (own layout reports) | r20a, r22 |
-| Clock skew at partition port registers | 55.6 ps | partition: sign-off clocks PASS; top: sign-off clocks PASS (16 of 16 items; the ECO's own measure read 37.7 ps at SS) | r20a, r22 |
+| Core clock at SS 0.63 V 100 C | 1.111 ns | partition: +8.7 ps (sign-off); top: +10.9 ps (sign-off; r22 +10.4 ps); flat timing +6.5 ps | r20a and r24 (partition), r24 (top) |
+| Hold at FF | 0 ps | partition +4.8 ps (sign-off); top +5.0 ps (sign-off; r22 +1.8 ps); flat timing +3.2 ps (r22 -3.0 ps) | r20a and r24 (partition), r24 (top) |
+| SRAM clock lead (R19) | 25 ps | partition 28.4 ps or more at FF; top 35.3 ps or more at SS and 35.8 ps or more at FF (own layout reports; r22 24.7 ps at FF, missed) | r20a and r24, r24 |
+| Clock skew at partition port registers | 55.6 ps | partition: sign-off clocks PASS; top: sign-off clocks PASS (16 of 16 items; the ECO's own measure read 40.8 ps at SS) | r20a, r24 |
 | Setup / hold uncertainty | 30 / 8 ps | in both SDCs, checked by sign-off (sdc PASS) | r05, r07 |
 | Crossbar budgets | 720 ps in and out | in the SDC, `--early` sdc PASS | r05 |
 | L2 budgets | 390 ps in and out (420 inside the partition) | in the SDCs, sign-off sdc PASS on the partition; the partition's L2 inputs also allow 15 ps each way for clock alignment (-max 435 ps, -min -15 ps) since run r20 | r05, r07 |
 | AHB-Lite budgets | 50% of 3.333 ns | in the SDC, `--early` sdc PASS | r05 |
 | Sustained rate (`cycles_per_atomic`) | 2.0 | 2.000 | r04 |
 | Commit loop (`commit_loop_cycles`) | 10 | 9 | r04 |
-| Banned cells | 0 at each level | 0 at both levels (own cell report on the final databases) | r20a, r22 |
-| SLVT share | 25% at each level | partition 2.32%, top 3.79% of instances (3.31% of cell area) | r20a, r22 |
+| Banned cells | 0 at each level | 0 at both levels (own cell report on the final databases) | r24 |
+| SLVT share | 25% at each level | partition 2.32%, top 4.18% of instances (4.21% of cell area) | r24 |
 | Partition starting utilization | 54% | 53.2% at the floorplan | r07 |
 | Channels between partitions | 12 um at most | 10.37 um | r03 |
 | Static IR drop, partition | 0.5% | 0.367% (sign-off; 0.544% before the ECO's straps in r11b) | r20a |
-| Static IR drop, top | 2.5% | 2.64% VDD and 3.17% VSS (sign-off, missed; r21 2.41% and 2.28%) | r22 |
+| Static IR drop, top | 2.5% | 1.88% VDD and 1.75% VSS (sign-off; r22 2.64% and 3.17%, missed) | r24 |
 | Coverage | 90% of lines and branches | sign-off coverage PASS at both levels (the top's in `--only lock,design,bench,coverage,mutants`) | r23 |
 | Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,446 final | r20a, r24 |
-| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final; r21 (r20b from the tree): 58,762 final; r22: 28,710 at synthesis, 50,360 placed, 58,153 after the tree, 59,777 final; r23: 28,674 at synthesis, 50,070 placed, 57,722 after the tree; r24: 28,674 at synthesis, 50,070 placed, 57,783 after the tree, 57,876 routed | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b, r21, r22, r23, r24 |
+| Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final; r21 (r20b from the tree): 58,762 final; r22: 28,710 at synthesis, 50,360 placed, 58,153 after the tree, 59,777 final; r23: 28,674 at synthesis, 50,070 placed, 57,722 after the tree; r24: 28,674 at synthesis, 50,070 placed, 57,783 after the tree, 57,876 routed, 58,955 final | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b, r21, r22, r23, r24 |
 | Top global route overflow (R8) | none | 0 tracks (3,986 before the fixes of r12) | r12, r13 |
 
 ## What you need
@@ -99,7 +87,7 @@ top-level bench (12 runs, about 7 s once built).
 | `make slice-check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `make model` | the Murphi models (about 13 minutes, outside CI) |
-| `make slice`, `make top` | a level through clock tree, routing, hold ECO and finish to GDS |
+| `make slice`, `make top` | a level through clock tree, routing, timing ECO and finish to GDS; the top also through its closing step (`make top-close`), which gives cells on paths under 10 ps of setup a faster flavour without changing a wire |
 | `make views` | the partition's views that the top reads, and the top's |
 | `make handoff` | the hand-off package of both levels in `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, cell list and report) |
 | `make top-drop-map IR_RUN=... RUN=...` | the top's static IR drop map from a sign-off run folder |
@@ -122,17 +110,16 @@ stages; it must also fail the bad case in `tests/cases/`), `flow/scripts/cell_re
 instances and SLVT share), `flow/scripts/layout_report.tcl` (utilization, channels, skew, insertion delay, SRAM
 clock leads) `flow/scripts/flat_timing.tcl` (flat timing across the hierarchy in sta) and `flow/scripts/power_sources.sh check`
 (the committed bump feed points of the top, `signoff/asu_top.power.toml`, against its grid). `make own-checks` runs
-them. On the final databases of run r22 the scan flush, the four-state run, both cell reports, the partition's
-layout report and the power-source check passed; the top's layout report failed the SRAM clock lead of
-request-buffer bank 2 (24.7 ps at FF against 25 ps), and flat timing failed with hold -3.0 ps at FF at one endpoint
-(setup +2.2 ps at SS). The reset fan-out check is new in run r23 and has run only on synthesized netlists; none of
-the own checks has run on a top since run r22, since runs r23 and r24 stopped before the top's ECO ended.
+them. On the final databases of run r24 (`make own-checks`) every one of them passed: the scan flush (24 top and 4
+partition chains), the four-state run, the reset fan-out check (`rst_n` clears only the four synchronizer flops),
+both cell reports, both layout reports (every top SRAM 35.3 ps or more ahead of its writers), flat timing (setup
++6.5 ps at SS, hold +3.2 ps at FF) and the power-source check.
 
 `signoff`'s crossing search does not follow a register's asynchronous clear to its output. The core-in-reset flag,
 which `rst_n` sets through such a clear, therefore reaches the bridge unseen by it: the `[[crossing]]` entry that
-names the flag's path into the bridge's synchronizer matches no crossing, with or without the synchronizer (signoff 1.6d, runs r23 and r24; its help lists
-reset-domain crossings as not judged). The
-item stays open in `signoff/pending` as a `tool:` row, and the reset fan-out check and the bridge split-sampling
+names the flag's path into the bridge's synchronizer matches no crossing, with or without the synchronizer (signoff 1.6d: on the synthesized top in runs r23 and
+r24, and in run r24's sign-off of the finished top; its help lists reset-domain crossings as not judged). The item
+stays open in `signoff/pending` as a `tool:` row, and the reset fan-out check and the bridge split-sampling
 test stand in for it.
 
 ## Documents
