@@ -245,5 +245,6 @@ The top's ECO ran in a later session from that route database, at commit
 step (commit 1a96a92) gives the cells of paths under 10 ps of setup a faster
 flavour without changing a wire. The sign-off row is the ``--record`` run in
 ``build/signoff/asu_top`` (SIGNOFF OPEN: 28 checks passed, the crossing
-check open on its tool row). ``asu_top_final.png`` is now run r24's routed
+check open on its tool row); its ``--release`` run, ``top_r24_release``, passed
+29 checks and failed the crossing check alone. ``asu_top_final.png`` is now run r24's routed
 top, and ``asu_top_ir_r24.png`` its sign-off drop map.

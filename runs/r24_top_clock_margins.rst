@@ -246,6 +246,18 @@ with its partitions). The crossing check fails only the item that
 ``signoff/pending`` lists as a tool limit: it does not follow the flag flop's
 asynchronous clear from ``rst_n``. So the top is not signed off.
 
+The ``--release`` run of the same database (``build/signoff/top_r24_release``,
+57 minutes) passed 29 checks, the record among them (18 of 18 items within 2%
+of the figures just written), and gave **SIGNOFF FAIL** on the crossing check
+alone, since a release run counts a pending row as a failure:
+
+.. code-block:: text
+
+   FAIL  crossings    8 of 9 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL asu_top (not signed off): 29 passed; failed: crossings; not applicable: frozen,
+        antenna, rebuilt, faults
+
 Before the closing step existed, a run of ``--only
 power,ir,electrical,clocks,crossings,levels,structure`` on the ECO's finished
 database (``build/signoff/top_probe``) found the same crossing item open and

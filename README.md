@@ -18,8 +18,9 @@ yield-approved cell list that a script derives from the installed Liberty.
 **Status: not signed off. The partition passes sign-off (run r24, `build/signoff/asu_slice`, and its `--release`
 run, `build/signoff/slice_r24_release`). The top (run r24) passes every sign-off check but one: `signoff run
 signoff/asu_top.toml --record` gives SIGNOFF OPEN with 28 checks passed, and the crossing check's one failing item
-is the tool limit listed in `signoff/pending` (see Checks of the project's own). Every own check passes on run
-r24's final databases. Release 1.0 is not made.**
+is the tool limit listed in `signoff/pending` (see Checks of the project's own). Its `--release` run
+(`build/signoff/top_r24_release`) passes 29 checks and fails that item alone. Every own check passes on run r24's
+final databases. Release 1.0 is not made.**
 RTL freeze is declared at commit 00ebd08. Four changes to the top followed it (the design plan, RTL freeze): the
 ingress registers the sector hash, each request-buffer bank writes one cycle later from registers beside the bank,
 the partitions' scan outputs pass an AND with `test_mode` (commit 600630e), and the bridge reads the core-in-reset
