@@ -62,7 +62,7 @@ table of runs.
 | Channels between partitions | 12 um at most | 10.37 um | r03 |
 | Static IR drop, partition | 0.5% | 0.367% (sign-off; 0.544% before the ECO's straps in r11b) | r20a |
 | Static IR drop, top | 2.5% | 1.88% VDD and 1.75% VSS (sign-off; r22 2.64% and 3.17%, missed) | r24 |
-| Coverage | 90% of lines and branches | sign-off coverage PASS at both levels (the top's in `--only lock,design,bench,coverage,mutants`) | r23 |
+| Coverage | 90% of lines and branches | sign-off coverage PASS at both levels (the top's in its full sign-off run) | r24 |
 | Partition size | about 22,000 cells | 26,665 at synthesis, 28,655 placed, 36,446 final | r20a, r24 |
 | Top own size | about 16,000 cells | r13c: 26,040 at synthesis, 52,466 placed, 57,923 after the tree, 58,326 final; r14a: 26,707, 38,993 and 43,498, not routed; r15a: 26,697, 47,070, 52,776 and 53,197 final; r16a: 26,709, 47,216, 52,483 and 53,240 final; r17a: 48,784 placed, 55,766 after the tree, 57,046 final; r18b (r17a to routing): 56,963 final; r19a (r17a to routing): 57,926 final; r20b, with the banks' 1,052 write registers: 28,597 at synthesis, 50,062 placed, 57,599 after the tree, 58,817 final; r21 (r20b from the tree): 58,762 final; r22: 28,710 at synthesis, 50,360 placed, 58,153 after the tree, 59,777 final; r23: 28,674 at synthesis, 50,070 placed, 57,722 after the tree; r24: 28,674 at synthesis, 50,070 placed, 57,783 after the tree, 57,876 routed, 58,955 final | r13c, r14a, r15a, r16a, r17a, r18b, r19a, r20b, r21, r22, r23, r24 |
 | Top global route overflow (R8) | none | 0 tracks (3,986 before the fixes of r12) | r12, r13 |
