@@ -673,8 +673,8 @@ time, and released in any order.
        credits of both links are void. CONTROL returns to 1, and the
        counters and STATUS to 0.
      - The bridge is not reset. The core-in-reset flag is set, ID reads
-       work, and every other access, one in its wait states included, gets
-       ERROR until the flag clears.
+       work, and every other access gets ERROR until the flag clears, except
+       as the table of events during a clk-domain access gives.
    * - ``hresetn``
      - 1 hclk cycle, asserted and released at hclk edges
      - The bridge resets and is ready in the first hclk cycle after the
