@@ -124,6 +124,7 @@ r24    asu_top    f0bcb7a       ECO round 2   -52.0    -0.12   +5.0    0        
 r24    asu_top    f0bcb7a       closing step  +11.4    0.0     +5.0    0         0     --     r24_top_clock_margins.rst
 r24    asu_top    f0bcb7a       ECO, finish   +10.9    0.0     +5.0    0         0     9,606  r24_top_clock_margins.rst
 r24    asu_top    f0bcb7a       sign-off      +10.9    0.0     +5.0    0         0     9,606  r24_top_clock_margins.rst
+r24    asu_top    f0bcb7a       sign-off      +10.9    0.0     +5.0    0         0     9,606  r24_top_clock_margins.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and
@@ -243,8 +244,11 @@ route; its detailed routing left 0 violations.
 The top's ECO ran in a later session from that route database, at commit
 7c68b34; its round rows are the rounds' own extracted reports. The closing
 step (commit 1a96a92) gives the cells of paths under 10 ps of setup a faster
-flavour without changing a wire. The sign-off row is the ``--record`` run in
-``build/signoff/asu_top`` (SIGNOFF OPEN: 28 checks passed, the crossing
-check open on its tool row); its ``--release`` run, ``top_r24_release``, passed
-29 checks and failed the crossing check alone. ``asu_top_final.png`` is now run r24's routed
+flavour without changing a wire. The first sign-off row is the ``--record`` run
+with the flag's crossing entry (SIGNOFF OPEN: 28 checks passed, the crossing
+check open on that entry alone); its ``--release`` run, ``top_r24_release``,
+passed 29 checks and failed the crossing check. The second sign-off row is
+the ``--record`` run without that entry, in ``build/signoff/asu_top``
+(SIGNOFF PASS, 29 checks passed); its ``--release`` run,
+``top_r24_release2``, passed 30 checks. ``asu_top_final.png`` is now run r24's routed
 top, and ``asu_top_ir_r24.png`` its sign-off drop map.

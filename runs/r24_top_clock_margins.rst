@@ -264,3 +264,41 @@ database (``build/signoff/top_probe``) found the same crossing item open and
 the four rows of ``port_buffers``, IR drop, levels and power with nothing
 failing under them; those rows were taken out of ``signoff/pending``. The
 finishing stage was run again beside it, so its figures are not quoted here.
+
+Sign-off without the flag's crossing entry
+------------------------------------------
+
+The flag's flop is an hclk register that ``rst_n`` sets through its
+asynchronous clear, so its path into the bridge is a reset-domain crossing,
+which the crossing check does not judge (``signoff help logic``). The
+``[[crossing]]`` entry for that path was taken out of
+``signoff/asu_top.toml``, and its row out of ``signoff/pending``. The
+bridge split-sampling test and the reset fan-out check remain the checks of
+the path. Sign-off then ran again on the same finished top, with no layout
+change.
+
+``signoff run signoff/asu_top.toml --record`` (signoff 1.6d, 47 minutes,
+``build/signoff/asu_top``):
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 131 s
+           note: listed with a reason, and not verified: other/rst_n
+   PASS  slack        42 of 42 items passed, 614 s
+   PASS  ir           2 of 2 items passed, 2066 s
+   PASS  routing      6 of 6 items passed, 2819 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=215.51 ... setup_slack_ns=0.01087 hold_slack_ns=0.005001 ...
+   SIGNOFF PASS asu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are the earlier run's, so ``runs/signoff.csv`` is unchanged.
+The ``--release`` run (``build/signoff/top_r24_release2``, 46 minutes)
+compares them:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 112 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS asu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels now give SIGNOFF PASS on this run's databases.

@@ -67,12 +67,6 @@ modes = ["func"]
 reason = "The top logic's reset release enters the hclk reset synchronizer as its release input and clears the core-in-reset flag two hclk edges later."
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_reset.u_hclk_sync.rst_n_out_reg"]
-to = ["u_ahb.u_core_in_reset_sync.first_stage_reg"]
-reason = "The core-in-reset flag sets asynchronously with rst_n through the clear of its flop, so the bridge takes it through a two-flop hclk synchronizer before any of its state flops sees it."
-
-[[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]

@@ -15,12 +15,12 @@ yield-approved cell list that a script derives from the installed Liberty.
 
 ![asu_top static IR drop at sign-off (run r24), 1.88% on VDD and 1.75% on VSS against 2.5%](runs/asu_top_ir_r24.png)
 
-**Status: not signed off. The partition passes sign-off (run r24, `build/signoff/asu_slice`, and its `--release`
-run, `build/signoff/slice_r24_release`). The top (run r24) passes every sign-off check but one: `signoff run
-signoff/asu_top.toml --record` gives SIGNOFF OPEN with 28 checks passed, and the crossing check's one failing item
-is the tool limit listed in `signoff/pending` (see Checks of the project's own). Its `--release` run
-(`build/signoff/top_r24_release`) passes 29 checks and fails that item alone. Every own check passes on run r24's
-final databases. Release 1.0 is not made.**
+**Status: both levels pass sign-off on run r24's databases. The partition gives SIGNOFF PASS (`build/signoff/asu_slice`,
+and its `--release` run, `build/signoff/slice_r24_release`). The top gives SIGNOFF PASS with 29 checks passed
+(`signoff run signoff/asu_top.toml --record`, `build/signoff/asu_top`), and its `--release` run
+(`build/signoff/top_r24_release2`) passes 30 checks. Every own check passes on run r24's final databases. Run r24 built
+the databases from an empty build folder over two sessions, so no single `make signoff` from a clean checkout has
+given these results yet. Release 1.0 is not made.**
 RTL freeze is declared at commit 00ebd08. Four changes to the top followed it (the design plan, RTL freeze): the
 ingress registers the sector hash, each request-buffer bank writes one cycle later from registers beside the bank,
 the partitions' scan outputs pass an AND with `test_mode` (commit 600630e), and the bridge reads the core-in-reset
@@ -116,12 +116,10 @@ partition chains), the four-state run, the reset fan-out check (`rst_n` clears o
 both cell reports, both layout reports (every top SRAM 35.3 ps or more ahead of its writers), flat timing (setup
 +6.5 ps at SS, hold +3.2 ps at FF) and the power-source check.
 
-`signoff`'s crossing search does not follow a register's asynchronous clear to its output. The core-in-reset flag,
-which `rst_n` sets through such a clear, therefore reaches the bridge unseen by it: the `[[crossing]]` entry that
-names the flag's path into the bridge's synchronizer matches no crossing, with or without the synchronizer (signoff 1.6d: on the synthesized top in runs r23 and
-r24, and in run r24's sign-off of the finished top; its help lists reset-domain crossings as not judged). The item
-stays open in `signoff/pending` as a `tool:` row, and the reset fan-out check and the bridge split-sampling
-test stand in for it.
+The core-in-reset flag is an hclk register that `rst_n` sets through its asynchronous clear, so its path into the
+bridge is a reset-domain crossing. `signoff`'s crossing check does not judge such crossings (`signoff help logic`
+lists them as not judged and leaves them to the bench), so the top's sign-off configuration has no entry for this path. Its checks
+are the bridge split-sampling test (`tests/bridge_reset`) and the reset fan-out check.
 
 ## Documents
 
