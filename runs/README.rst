@@ -125,6 +125,8 @@ r24    asu_top    f0bcb7a       closing step  +11.4    0.0     +5.0    0        
 r24    asu_top    f0bcb7a       ECO, finish   +10.9    0.0     +5.0    0         0     9,606  r24_top_clock_margins.rst
 r24    asu_top    f0bcb7a       sign-off      +10.9    0.0     +5.0    0         0     9,606  r24_top_clock_margins.rst
 r24    asu_top    f0bcb7a       sign-off      +10.9    0.0     +5.0    0         0     9,606  r24_top_clock_margins.rst
+r24    asu_slice  64693dd       make signoff  +8.7     0.0     +4.8    0         0     5,481  r24_top_clock_margins.rst
+r24    asu_top    f0bcb7a       make signoff  +10.9    0.0     +5.0    0         0     9,606  r24_top_clock_margins.rst
 =====  =========  ============  ============  =======  ======  ======  ========  ====  =====  ===============================
 
 The bench runs give ``cycles_per_atomic`` 2.498 (r04a) and 2.000 (r04b), and
@@ -250,5 +252,7 @@ check open on that entry alone); its ``--release`` run, ``top_r24_release``,
 passed 29 checks and failed the crossing check. The second sign-off row is
 the ``--record`` run without that entry, in ``build/signoff/asu_top``
 (SIGNOFF PASS, 29 checks passed); its ``--release`` run,
-``top_r24_release2``, passed 30 checks. ``asu_top_final.png`` is now run r24's routed
+``top_r24_release2``, passed 30 checks. The ``make signoff`` rows are one ``make
+signoff`` on this build folder, which rebuilt no stage and gave SIGNOFF
+PASS at both levels with every own check passed. ``asu_top_final.png`` is now run r24's routed
 top, and ``asu_top_ir_r24.png`` its sign-off drop map.

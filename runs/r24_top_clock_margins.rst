@@ -302,3 +302,26 @@ compares them:
    SIGNOFF PASS asu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Both levels now give SIGNOFF PASS on this run's databases.
+
+``make signoff``
+----------------
+
+``make -j1 NUM_THREADS=8 signoff``, with the sign-off configuration of
+commit b07c85d, ran on this run's build folder in a new checkout. Every
+stage's input hashes matched, so make rebuilt no stage and went straight to
+sign-off and the own checks (one hour in all):
+
+.. code-block:: text
+
+   SIGNOFF PASS asu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS asu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat_timing: setup WNS 6.5 ps TNS 0.0 ps, 0 failing endpoints
+   flat_timing: hold WNS 3.2 ps TNS 0.0 ps, 0 failing endpoints
+   reset_fanout: PASS
+   own checks passed
+
+Both record checks passed against ``runs/signoff.csv`` (17 of 17 items at
+the partition, 18 of 18 at the top), and the own checks gave the figures
+of the earlier own-check run above. This is not a rebuild from an empty
+folder in one run: the databases are the ones that this run built over two
+sessions.

@@ -15,12 +15,13 @@ yield-approved cell list that a script derives from the installed Liberty.
 
 ![asu_top static IR drop at sign-off (run r24), 1.88% on VDD and 1.75% on VSS against 2.5%](runs/asu_top_ir_r24.png)
 
-**Status: both levels pass sign-off on run r24's databases. The partition gives SIGNOFF PASS (`build/signoff/asu_slice`,
-and its `--release` run, `build/signoff/slice_r24_release`). The top gives SIGNOFF PASS with 29 checks passed
-(`signoff run signoff/asu_top.toml --record`, `build/signoff/asu_top`), and its `--release` run
-(`build/signoff/top_r24_release2`) passes 30 checks. Every own check passes on run r24's final databases. Run r24 built
-the databases from an empty build folder over two sessions, so no single `make signoff` from a clean checkout has
-given these results yet. Release 1.0 is not made.**
+**Status: `make signoff` passes on run r24's databases. It gives SIGNOFF PASS at both levels (the partition with 29
+checks passed, the top with 30, each record check among them) and every own check passes. It ran with the
+sign-off configuration of commit b07c85d on run r24's build folder, where every stage's input hashes matched, so it
+rebuilt no stage. Run r24 built that folder from an empty one over two sessions, and one uninterrupted `make
+signoff` from an empty build folder (about seven hours) has not been run. The `--record` sign-off of the top and its
+`--release` run (`build/signoff/top_r24_release2`) give SIGNOFF PASS too, as does the partition's `--release` run
+(`build/signoff/slice_r24_release`). Release 1.0 is not made.**
 RTL freeze is declared at commit 00ebd08. Four changes to the top followed it (the design plan, RTL freeze): the
 ingress registers the sector hash, each request-buffer bank writes one cycle later from registers beside the bank,
 the partitions' scan outputs pass an AND with `test_mode` (commit 600630e), and the bridge reads the core-in-reset
