@@ -684,7 +684,8 @@ time, and released in any order.
    * - Both
      - Each its own minimum
      - As above for each.
-     - Clk-domain accesses get ERROR until the core-in-reset flag clears.
+     - Clk-domain accesses get ERROR until the core-in-reset flag clears,
+       except as the table of events during a clk-domain access gives.
 
 ``rst_n`` is asserted asynchronously and passes through a two-edge reset
 synchronizer and two registered stages to the top logic, and one more
