@@ -258,7 +258,7 @@ views: slice-views top-views
 model:
 	$(MAKE) -C model
 
-TESTS := tests/cell_list/run.sh tests/power_sources/run.sh tests/alu/run.sh tests/bridge_reset/run.sh tests/bench/run.sh
+TESTS := tests/cell_list/run.sh tests/power_sources/run.sh tests/alu/run.sh tests/bridge_reset/run.sh tests/scan_ports/run.sh tests/bench/run.sh
 
 test:
 	@for script in $(TESTS); do \

@@ -3,6 +3,7 @@
 set -u
 
 cd "$(dirname "$0")/../.."
+source tests/common/verdict.sh
 build=${BRIDGE_RESET_BUILD:-build/bridge_reset}
 bench=tests/bridge_reset/bridge_reset_tb.sv
 status=0
@@ -25,15 +26,7 @@ run_case() {
   echo "bridge_reset: running $name"
   vvp -n "$build/$name.vvp" | tee "$log" | sed -u "s/^/  /"
 
-  # Take FAIL only from failed trials, so that a bridge that does not run at all counts as an error
-  local verdict failed
-  verdict=$(grep -xE 'PASS|FAIL' "$log" | tail -n 1)
-  failed=$(sed -nE 's/^bridge_reset: [0-9]+ trials, ([0-9]+) failed$/\1/p' "$log")
-  if [ "$verdict" = "PASS" ] && [ "$failed" = "0" ]; then
-    result=PASS
-  elif [ "$verdict" = "FAIL" ] && [ -n "$failed" ] && [ "$failed" -gt 0 ]; then
-    result=FAIL
-  fi
+  read_verdict "$log" '^bridge_reset: [0-9]+ trials, ([0-9]+) failed$'
 }
 
 # Check the bridge in rtl/

@@ -79,8 +79,14 @@ needs Debian's `rumur`. `.ci/run` installs the Debian packages it uses.
 
 The test command is `make test`. It runs the cell-list test (which must refuse the bad inputs in `tests/cases/`),
 the power-sources check test, the ALU unit test, the bridge split-sampling test (`tests/bridge_reset`, about two
-minutes in Icarus, which must also fail the unsynchronized bridge kept in `tests/cases/`) and the self-checking
-top-level bench (12 runs, about 7 s once built).
+minutes in Icarus, which must also fail the unsynchronized bridge kept in `tests/cases/`), the scan-port test
+(`tests/scan_ports`, about 35 s in Verilator) and the self-checking top-level bench (12 runs, about 7 s once built).
+The scan-port test runs `asu_top`'s RTL with stand-in partitions that pass each scan input straight to its scan
+output, since the RTL partitions tie their scan outputs to 0 until the flow stitches the chains. Under every
+setting of `test_mode` and `scan_en` and for walking-one, walking-zero and random patterns on `scan_in`, it checks
+that `scan_out[15:0]` follow `scan_in[15:0]` in test mode and are 0 outside it, and that `scan_out[23:16]` are 0.
+It must also fail each bad case in `tests/cases/scan_ports_*.sed`, an edit of `rtl/asu_top.sv`: one drives
+`scan_out[15:1]` from the partitions' 16 outputs, the other opens the gate with `scan_en` instead of `test_mode`.
 
 | Command | What it does |
 |---|---|
